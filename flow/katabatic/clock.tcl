@@ -12,7 +12,16 @@ balance_tiles BUFx2_ASAP7_75t_L 10 4
 report_balance
 balance_register_tree u_clk_rst.u_reg_clock_mux.u_mux BUFx2_ASAP7_75t_L 10 48
 
-repair_timing_helper
+# Setup first with the flow's cells. Hold then may also take the kit's delay cells (HB*xp67),
+# which the platform bars with every *xp* cell: east 2's links run 5 um from the notch edge to
+# their pins, and with BUFx2 alone (13 ps at FF) they took 1,086 hold buffers in the strip between
+# east 2 and the notch (top run 8), where global routing then stayed congested. HB4xp67_R gives
+# 34 ps at FF for 0.10 um2, so one delay cell takes the place of two or three buffers.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 global_connect
 check_placement -verbose

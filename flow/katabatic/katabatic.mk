@@ -35,7 +35,7 @@ KATABATIC_FLOORPLAN_IN := $(KATABATIC_STAMPS)/synth $(KATABATIC_STAMPS)/views $(
     $(addprefix $(KATABATIC_FLOW)/,geometry.tcl outline.tcl notch.tcl tiles.tcl pins.tcl pdn.tcl pdn_post.tcl bumps.tcl \
         parasitics.tcl scan.tcl scan_swap.tcl) $(CURDIR)/flow/common/scan.tcl
 KATABATIC_PLACE_IN := $(KATABATIC_STAMPS)/floorplan $(KATABATIC_FLOW)/config.mk \
-    $(addprefix $(KATABATIC_FLOW)/,resize.tcl scan.tcl scan_stitch.tcl clock_ports.tcl hub_region.tcl geometry.tcl)
+    $(addprefix $(KATABATIC_FLOW)/,resize.tcl scan.tcl scan_stitch.tcl clock_ports.tcl hub_region.tcl link_buffers.tcl geometry.tcl)
 KATABATIC_CTS_IN := $(KATABATIC_STAMPS)/place $(KATABATIC_FLOW)/backend.mk $(KATABATIC_FLOW)/clock.tcl \
     $(KATABATIC_FLOW)/balance.tcl $(CURDIR)/constraints/katabatic_func.sdc
 KATABATIC_LOGS    := $(KATABATIC_BUILD)/logs/asap7/katabatic/base

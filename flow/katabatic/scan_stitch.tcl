@@ -1,6 +1,7 @@
-# Hub fence, then the hub chains once the flops have places, then the clock ports
+# Hub fence and the east links' port buffers, then the hub chains once the flops have places, then the clock ports
 
 source $::env(KATABATIC_FLOW)/hub_region.tcl
+source $::env(KATABATIC_FLOW)/link_buffers.tcl
 source $::env(KATABATIC_FLOW)/scan.tcl
 
 hub_scan_stitch $::env(HUB_SCAN_CHAINS) $::env(SCAN_BAND_HEIGHT) $::env(KATABATIC_VIEWS)/rate_tile_scan_chains.txt \
