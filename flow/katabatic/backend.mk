@@ -4,6 +4,8 @@
 # LVT buffers on the M5 wire model, and the port budgets read again after the tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# Every legalization in the stage first moves cells off the tiles to their nets' side.
+export PRE_CTS_TCL = $(KATABATIC_FLOW)/off_tiles.tcl
 export POST_CTS_TCL = $(KATABATIC_FLOW)/clock.tcl
 export KATABATIC_MODE_SDC = $(KATABATIC_ROOT)/constraints/katabatic_func.sdc
 

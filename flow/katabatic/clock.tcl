@@ -22,6 +22,9 @@ set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing_helper -hold
 set_dont_use $delay_cells
+# An endpoint whose setup slack can't take a delay cell (67 ps at SS) takes buffers instead:
+# top run 9 left hold at -35 ps here with delay cells alone.
+repair_timing_helper -hold
 detailed_placement
 global_connect
 check_placement -verbose

@@ -51,6 +51,8 @@ export POST_PDN_TCL = $(KATABATIC_FLOW)/pdn_post.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export PRE_RESIZE_TCL = $(KATABATIC_FLOW)/resize.tcl
+# Cells that repair drops on a tile go to the side that serves their nets, not the nearest one.
+export PRE_DETAIL_PLACE_TCL = $(KATABATIC_FLOW)/off_tiles.tcl
 
 # Scan stitching at the end of global placement, by clock port: core flops on chains 32 and
 # 33, register flops on chain 34. Chains 0 to 31 are the tiles' own.

@@ -35,9 +35,9 @@ KATABATIC_FLOORPLAN_IN := $(KATABATIC_STAMPS)/synth $(KATABATIC_STAMPS)/views $(
     $(addprefix $(KATABATIC_FLOW)/,geometry.tcl outline.tcl notch.tcl tiles.tcl pins.tcl pdn.tcl pdn_post.tcl bumps.tcl \
         parasitics.tcl scan.tcl scan_swap.tcl) $(CURDIR)/flow/common/scan.tcl
 KATABATIC_PLACE_IN := $(KATABATIC_STAMPS)/floorplan $(KATABATIC_FLOW)/config.mk \
-    $(addprefix $(KATABATIC_FLOW)/,resize.tcl scan.tcl scan_stitch.tcl clock_ports.tcl hub_region.tcl link_buffers.tcl geometry.tcl)
+    $(addprefix $(KATABATIC_FLOW)/,resize.tcl scan.tcl scan_stitch.tcl clock_ports.tcl hub_region.tcl link_buffers.tcl off_tiles.tcl geometry.tcl)
 KATABATIC_CTS_IN := $(KATABATIC_STAMPS)/place $(KATABATIC_FLOW)/backend.mk $(KATABATIC_FLOW)/clock.tcl \
-    $(KATABATIC_FLOW)/balance.tcl $(CURDIR)/constraints/katabatic_func.sdc
+    $(KATABATIC_FLOW)/balance.tcl $(KATABATIC_FLOW)/off_tiles.tcl $(CURDIR)/constraints/katabatic_func.sdc
 KATABATIC_LOGS    := $(KATABATIC_BUILD)/logs/asap7/katabatic/base
 KATABATIC_REPORTS := $(KATABATIC_BUILD)/reports/asap7/katabatic/base
 
@@ -95,7 +95,7 @@ cts-top: place-top
 
 # Global route; the stage fails on any overflow left. The layer table is the router's own.
 global-route-top: cts-top
-	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/global_route $(KATABATIC_STAMPS)/cts $(KATABATIC_FLOW)/global_route.tcl -- \
+	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/global_route $(KATABATIC_STAMPS)/cts $(KATABATIC_FLOW)/global_route.tcl $(KATABATIC_FLOW)/off_tiles.tcl -- \
 	    $(KATABATIC_ORFS) do-5_1_grt
 	@$(MAKE) --no-print-directory congestion-top
 	@grep -E '"globalroute__(timing__(setup|hold)__(ws|tns)|route__wirelength|design__instance__(count|utilization))"' \
