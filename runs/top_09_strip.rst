@@ -1,0 +1,138 @@
+Top runs 9 and 10: the strip under the notch, and repeaters legalized off their routes
+=====================================================================================
+
+Top run 8 (``top_05_hub.rst``) stopped in global routing with 31 overflows, all in the strip
+between east 2 and the notch's south edge. That strip is 5.13 um high: east 2's top edge is at
+y = 193.05 um and the notch's south edge at 198.18 um. Runs 9 and 10 are built on tile run 8's
+hand-off views, like run 8.
+
+What the strip held
+-------------------
+
+A probe of run 8's database after the tree (``4_cts.odb``) counted the cells in the strip, and
+traced each one through buffers to the tile pin or port that it serves:
+
+.. code-block:: text
+
+   cells in strip: 2304
+   hold|u_tile[7]      1086     BUFx2 hold buffers on east 2's links
+   input|u_tile[7]      379     east 2's port buffers
+   input|u_tile[5]      375     east 0's port buffers
+   output|port          300     output port buffers
+   wire|u_tile[5]        99     BUFx12f repeaters on east 0's links
+   TAPCELL               56
+
+East 0's and east 1's links enter on the notch's south edge on M7 and run down over east 2 to
+their own tiles' north edges. A port buffer between two fixed ends costs the same wire wherever
+it sits on that run, so global placement left east 1's in its own channel and most of east 0's
+in the strip, 130 um from their pins, each with a repeater beside it. East 2's links drop 5 um
+from the edge to its pins, and each needed about 25 ps more at FF to meet the tile's earliest
+arrival with the 15 ps hold margin. With BUFx2 at 13 ps, that took 2.9 buffers a link.
+
+The fix, run 9
+--------------
+
+- ``flow/katabatic/link_buffers.tcl``, after global placement: each port buffer on the south
+  edge whose tile pin lies across another tile goes beside that pin, spread over the lowest
+  eight rows of the channel above the tile. It moved 1,040 of 1,569 buffered ports, east 0's by
+  145 um on average and east 1's by 12 um.
+- ``flow/katabatic/clock.tcl``: the hold repair after the tree may take the kit's delay cells
+  (HB*xp67, which the platform bars along with every other ``*xp*`` cell). The resizer picks
+  its hold cell by delay over area: HB4xp67_ASAP7_75t_R gives 34 ps at FF for 0.10 um2,
+  against 13 ps for 0.073 um2 for BUFx2.
+
+After global routing, the strip held 978 cells: 382 port buffers and 376 delay cells for east 2,
+155 output port buffers, 56 taps and a few repeaters.
+
+Global routing in run 9 converged with no overflow:
+
+.. list-table:: Congested gcells during the first global route
+   :header-rows: 1
+
+   * - Run
+     - Iteration 5
+     - Iteration 10
+     - Iteration 15
+     - Iteration 20
+     - Final
+   * - 8
+     - 304
+     - 
+     - 
+     - 26
+     - 31 overflows
+   * - 9
+     - 153
+     - 17
+     - 
+     - 
+     - 0 (iteration 13)
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              662496        110888           16.74%             0 /  0 /  0
+   M3              813463        132040           16.23%             0 /  0 /  0
+   M4              613692        104274           16.99%             0 /  0 /  0
+   M5              604616         95053           15.72%             0 /  0 /  0
+   M6             1465078        196237           13.39%             0 /  0 /  0
+   M7             1469466        326619           22.23%             0 /  0 /  0
+   Total          5628811        965111           17.15%             0 /  0 /  0
+
+Cuts at the outline of freeze (R8, R16)
+---------------------------------------
+
+``make congestion-top`` counts the routed wires across each planned cut on run 9's global route:
+
+.. code-block:: text
+
+   cut                                     wires  planned  free_tracks  use
+   links of east 0 and 1 over east 2         809     1046         1502  54%   (M7 742)
+   links down and control up over west 3     628     1143         1494  42%   (M7 527)
+   link of east 0 and control over east 1    481      610         1502  32%   (M7 449)
+   control over west 1                       109      117         1494   7%   (M7 104)
+   west links into the west column          3227     2615         3425  94%   (M6 1668, M4 611, M2 480)
+
+The west entry is the tightest, at 94% of the tracks free after the straps. Every cut routed
+with no overflow.
+
+What run 9 still missed
+-----------------------
+
+After the tree, setup was -14.8 ps at SS (TNS -40.5 ps, the reset into the far tiles), and hold
+was -35.0 ps at FF. The delay cells had been refused on the endpoints whose setup slack
+couldn't take 67 ps at SS, and the repair placed 9 cells only. The global route's own repair
+then brought hold to +15.0 ps with 27 BUFx2.
+
+Setup at global route was -94.0 ps (TNS -118.2 ps) on two endpoints, both on ``rt_ready`` into
+west 2 (``u_tile[1]``). With placement parasitics the path reads:
+
+.. code-block:: text
+
+   rt_ready[1] (in)                      port on the notch's west edge at (116.3, 254.9)
+   input3044/Y (BUFx12f_ASAP7_75t_SL)    at (114.4, 254.1)
+   wire7341/A (BUFx16f_ASAP7_75t_SL)     at (4.4, 220.9), slew 159.8 ps, wire 52.7 ps
+   u_tile[1]/rt_ready                    at (34.3, 193.0)
+
+The repeater was put over west 3 by the repair, on the net's Steiner tree, and the legalizer
+took it to the nearest free site, which was the die's west margin: 110 um off a route that
+runs from the notch edge down to west 2's north channel. A probe of every buffer in run 9's
+global-route database measured the detour that each adds to its driver-to-load distance:
+198 of 7,904 buffers added more than 20 um, and 25 more than 50 um, most of them repeaters
+placed by the global route's own repair.
+
+The fix, run 10
+---------------
+
+``flow/katabatic/off_tiles.tcl`` wraps ``detailed_placement`` in the placement, tree and
+global-route stages. Before each legalization it moves every cell that overlaps a tile or its
+halo to the tile side that puts it nearest to the other pins of its nets, just outside the
+halo and level with where repair put it. On run 9's resized placement it moved 1,435 cells by
+18.3 um on average. The buffers that add more than 20 um fell from 49 to 16 after detailed
+placement (the rest are the hub's own synthesized buffers in its slot), and the legalizer's
+largest move fell from 30.0 to 4.2 um.
+
+The global route's congestion allowance (run 8) is dropped, so the stage fails again on any
+overflow left. The tree's hold repair now follows the delay cells with a pass of BUFx2.
+
+Run 9 was also routed in detail, as a fallback, in a build folder of its own.
