@@ -136,3 +136,28 @@ The global route's congestion allowance (run 8) is dropped, so the stage fails a
 overflow left. The tree's hold repair now follows the delay cells with a pass of BUFx2.
 
 Run 9 was also routed in detail, as a fallback, in a build folder of its own.
+
+Run 9 in detail
+---------------
+
+Routed in detail at 8 threads in its own build folder, run 9 took 64 minutes and 18.7 GB and
+ended with 4 router markers, all M2 spacing on one net, against the notch's obstruction:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: obstruction: ... net:net6138
+     bbox = (116.5190, 266.1300) - (116.5320, 266.1480) on Layer M2
+     bbox = (116.5190, 282.5280) - (116.5320, 282.5460) on Layer M2
+
+``net6138`` runs from a delay cell at (115.3, 283.4) um to a port buffer at (114.9, 262.8) um,
+in the 3.9 um of rows between west 3's halo and the notch's west edge. No cell lies within 60 nm
+of either notch edge. The M3 tracks sit at 0.009 + 0.036 k um, so the last one before the edge
+at 116.532 um is at 116.505 um: its wire keeps the 18 nm that M3 needs, but a via there has an
+M2 enclosure that ends at 116.519 um, 13 nm from the edge. Top run 5's four markers (M2 and M4,
+61 nm from the edge) were of the same kind. The router treats the track as free and cannot
+repair the via, so the geometry changes instead: ``flow/katabatic/notch_band.tcl`` blocks one
+pitch of M3 and of M5 along the west edge, which takes the last track of each vertical layer
+and leaves the horizontal layers, and the link pins on M4 and M6, as they are. The ECO stage
+puts the band into a routed database and routes again the nets with markers by the notch
+(``flow/katabatic/eco_notch.tcl``); the floorplan takes the band after run 10.

@@ -227,11 +227,16 @@ set removed [expr {[dict size $cells] + [llength $added] - [llength [$block getI
 # Wires of changed nets
 # A net whose pins changed or moved loses its wire, so that the detailed router, which leaves
 # every wired net as it is in its first pass, routes it again from its guides.
+# An edit file may also name nets to route again whose pins stay as they are (eco_reroute).
+if {![info exists ::eco_reroute]} {
+  set ::eco_reroute {}
+}
 set unwired {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]
+    || $name in $::eco_reroute}]
   foreach iterm [$net getITerms] {
     if {$changed} break
     set changed [dict exists $touched [[$iterm getInst] getName]]

@@ -116,17 +116,24 @@ congestion-top:
 	    openroad -no_init -exit $(KATABATIC_FLOW)/cuts.tcl > $(KATABATIC_BUILD)/cuts.log 2>&1 || { tail -20 $(KATABATIC_BUILD)/cuts.log; exit 1; }
 	cat $(KATABATIC_REPORTS)/cuts.txt
 
-# The router's own database is kept as 5_2_route_drt.odb, which the ECO reads.
+# The router's own database is kept as 5_2_route_drt.odb, which the ECO reads. The command is
+# in double quotes: the list of cells in KATABATIC_ORFS is in single quotes, and inside single
+# quotes it ended the command early, so that the flow ran its default target with one pattern
+# of that list (top run 10).
 route-top: global-route-top
 	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/global_route -- \
-	    bash -c 'rm -f $(KATABATIC_RESULTS)/5_2_route_drt.odb && $(KATABATIC_ORFS) do-5_2_route \
-	        && cp $(KATABATIC_RESULTS)/5_2_route.odb $(KATABATIC_RESULTS)/5_2_route_drt.odb'
+	    bash -c "rm -f $(KATABATIC_RESULTS)/5_2_route_drt.odb && $(KATABATIC_ORFS) do-5_2_route \
+	        && cp $(KATABATIC_RESULTS)/5_2_route.odb $(KATABATIC_RESULTS)/5_2_route_drt.odb"
 	@grep -E '"detailedroute__route__(drc_errors|wirelength|vias)"' $(KATABATIC_LOGS)/5_2_route.json
 
 # Timing ECO on the routed database (eco.tcl): it writes 5_2_route.odb again from 5_2_route_drt.odb.
+# KATABATIC_ECO_EDITS names the edit file; empty, the stage repairs timing.
+KATABATIC_ECO_EDITS ?= $(KATABATIC_FLOW)/eco_notch.tcl
+
 eco-top: route-top
-	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl -- \
-	    $(KATABATIC_ORFS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl \
+	    $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl -- \
+	    $(KATABATIC_ORFS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_EDITS=$(KATABATIC_ECO_EDITS)
 	@grep -A1 -E '^ECO (before|after)|^(worst slack|tns) ' $(KATABATIC_LOGS)/5_2_eco.log
 
 # Fill, the final report with extracted parasitics, and the GDS with the tiles merged in
