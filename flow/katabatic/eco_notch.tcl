@@ -3,6 +3,13 @@
 # The band goes in where the floorplan did not yet have it, and every net that the router left
 # with a marker within a micron of the notch is routed again. The markers are read from the
 # router's report of the run (5_route_drc.rpt).
+#
+# Known weakness: on a database routed without the band, other nets' wires already lie on the
+# tracks that it blocks, and only the marker nets are routed again. On top run 9 the router's
+# first ECO pass then read 239 markers, and the repair passes over the whole top were stopped
+# after 40 minutes. Those nets' wires would have to be found by their shapes in the band, which
+# the Tcl interface of the database does not iterate. The file serves a database whose floorplan
+# has the band already.
 
 source $::env(KATABATIC_FLOW)/notch_band.tcl
 source $::env(KATABATIC_FLOW)/geometry.tcl
