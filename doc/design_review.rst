@@ -99,7 +99,11 @@ First review
        south edge). The cut count with the straps as built gives 76% and 77% at ``POINTS`` = 8,
        over the 75% rule (plan, section Routing cuts). Top runs 4 and 5 route globally with no
        overflow, with the congestion map and the cut count (``make congestion-top``), and run 5
-       routes in detail to 4 markers at the notch.
+       routes in detail to 4 markers at the notch. Recounted at the outline of freeze on top
+       run 10's global route (``runs/top_09_strip.rst``): 789 wires over east 2 on 1,502 free
+       tracks (53%), 642 over west 3 (43%), 466 over east 1 (31%), and 3,420 wires into the
+       west column on 3,425 free tracks; no overflow, and run 10 routes in detail with no
+       marker.
    * - R9
      - 58% of a 4,600 um² core leaves 0.069 um² a cell for the 20,000 cells beside the flops,
        less than ASAP7 logic takes, and the area grows 8 to 24% from the scan netlist to routing.
@@ -202,7 +206,9 @@ the requirements, the plan and the interface only.
        reads an abstract whose M5 blockage covers only the pin band, west links sit on open
        tracks only, and east 2's link pins sit above its own pins. The route then has no
        overflow.
-     - top runs 2 to 4 (global route, congestion maps and cut counts)
+     - top runs 2 to 4 (global route, congestion maps and cut counts); recounted at the outline
+       of freeze on top runs 9 and 10 (``runs/top_09_strip.rst``): every cut routes with no
+       overflow, the west entry at 3,420 wires on 3,425 free tracks
    * - R17
      - Pin slots on the notch edges were counted before the straps. After the M7, M5 and M6
        straps the edges are 79% to 84% full rather than three quarters.

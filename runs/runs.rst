@@ -197,6 +197,26 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - -
      - ``top_05_hub.rst``
+   * - top 9
+     - katabatic, tile 8
+     - detailed route (fallback, own build folder); ECO trial stopped
+     - -94.0 (global route)
+     - -118.2
+     - +15.0 (FF, global route)
+     - 0
+     - 4 router markers
+     - -
+     - ``top_09_strip.rst``
+   * - top 10
+     - katabatic, tile 8
+     - sign-off (recorded)
+     - -36.2 (extracted)
+     - -40.6
+     - -9.4 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_09_strip.rst``
    * - tile ECO A
      - rate_tile, tile 8, 5 hold buffers
      - ECO detailed route (191 of 21,349 nets)

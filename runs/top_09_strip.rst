@@ -161,3 +161,95 @@ pitch of M3 and of M5 along the west edge, which takes the last track of each ve
 and leaves the horizontal layers, and the link pins on M4 and M6, as they are. The ECO stage
 puts the band into a routed database and routes again the nets with markers by the notch
 (``flow/katabatic/eco_notch.tcl``); the floorplan takes the band after run 10.
+
+Run 10
+------
+
+Run 10 is run 9 with ``off_tiles.tcl``, the flow's 30 congestion iterations and the second hold
+pass after the tree, built at commit ``01b4ae2``. The route stage's command had the cell list of the flow call in single
+quotes inside single quotes, so the shell ended the command early and the flow ran its default
+target: the detailed route ran as intended (48 minutes, 18.7 GB, 8 threads, 0 markers at
+iteration 7), but the stage then went on to the final report without its hook and stopped on
+ODB-1111. The command is in double quotes now; the route's database was copied to
+``5_2_route_drt.odb`` and the stage's stamp written as the stage writes it, and ``make final-top``
+went on from there.
+
+.. list-table:: Run 10 by stage (SS unless noted)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS at FF (ps)
+     - Other
+   * - after the tree
+     - +0.7
+     - +12.1
+     - hub registers 580 to 673 ps, register tree within 7.5 ps of the core tree
+   * - global route
+     - -12.0 (``u_tile[6]/rst_n``)
+     - +15.0
+     - 0 overflow after 19 iterations (174, 33 and 2 congested gcells at 5, 10 and 15)
+   * - detailed route
+     - -
+     - -
+     - 0 markers, 555,342 um of wire, 180,969 vias
+   * - sign-off (recorded)
+     - -36.2 (``pt_valid[5]`` into ``u_tile[5]``, 2 endpoints)
+     - -9.4 (77 endpoints)
+     - output setup -15.1 ps; TT hold -2.3 ps; shift hold -4.1 ps at FF
+
+Its recorded sign-off ended in SIGNOFF FAIL: 23 checks passed; crossings, routing, constrained
+and levels failed; slack, clocks and electrical stayed open. Routing and constrained failed only
+because their pending rows from run 5 had nothing left to hold, and the rows are removed. The rest
+of the recorded sign-off: DRC 0 on 192 of 960 windows, LVS by trace, IR 1.33% on VDD and
+1.23% on VSS (limit 2.0%), power 91.2 mW, routing, placement, grid, equivalence, bench, gate-level
+simulation, coverage and mutants pass. Clocks: the port registers lie within 52.1 ps of the mean
+(7 of 90 over 44.4 ps, all ``u_stale_count.events_q``), and one clock pin reads 84.2 ps at TT
+(run 5: 125.6 ps and 144 pins). The crossings check failed on the entry for the register chain's
+last flop and ``scan_out``: since ``scan_out[34]`` is timed on ``reg_clk`` there is no crossing
+there, and the entry is removed. The levels check failed because the tile's last sign-off report
+predates its ``tool:`` row.
+
+Electrical: 180 pins over the 0.32 ns slew limit at SS, 47 at TT and 30 at FF. Of the first 101
+that a probe located, 79 are port buffer inputs: 56 of them east 0's buffers, which this run had
+put beside east 0's pins so that the BUFx4 outside drove 130 to 175 um of M7 (0.40 to 0.53 ns),
+and 23 on west links whose buffers sat 60 to 110 um from their ports; 9 are delay cells that the
+hold repair put on such port nets, and 13 are output buffers. The worst setup path is the same
+net: 158.5 ps from ``pt_valid[5]`` through 40.6 fF before its buffer.
+
+Own checks on run 10's database: channels, bumps, SLVT share and utilization pass
+(``make check-targets``); the scan shift passes through 35 chains and 27,939 flops; the
+per-instance IR drop passes at 1.355% worst (VSS, ``u_tile[4]``); flat timing fails:
+
+.. code-block:: text
+
+   flat func SS: setup WNS -0.0699 TNS -0.3811, hold WNS 0.0129 TNS 0.0000 ns: FAIL
+   flat func FF: setup WNS 0.1355 TNS 0.0000, hold WNS -0.0043 TNS -0.0143 ns: FAIL
+   flat shift SS: setup WNS 0.1660 TNS 0.0000, hold WNS 0.0171 TNS 0.0000 ns: PASS
+   flat shift FF: setup WNS 0.4684 TNS 0.0000, hold WNS -0.0044 TNS -0.0124 ns: FAIL
+
+Flat and hierarchical timing differ by 33.7 ps on the worst path. 25.8 ps of it is the input
+delay's reference: the SDC counts port budgets from the mean clock arrival at the registers, which
+flat timing takes over the tiles' registers as well (0.6467 ns against 0.6209 ns). The rest is
+the tile's link clock gate enable path at the pin's 105 ps edge, which the tile's view gives
+8 ps faster.
+
+The ECO trial on run 9
+----------------------
+
+The ECO stage with ``eco_notch.tcl`` on run 9's routed database read setup -15.3 ps and hold
+-19.3 ps before its edits, put the band in and unwired ``net6138``. Its first pass then read
+239 markers: other nets' wires already lay on the tracks that the band blocks, and they were
+not routed again. The repair passes over the whole top took over 20 minutes each, and the
+trial was stopped after 40 minutes. The band belongs in the floorplan, ahead of routing; a
+routed database without it can't take it by this ECO.
+
+Run 11
+------
+
+Run 11 keeps each notch port buffer within reach of its port (``link_buffers.tcl``): the buffers
+of links across east 2 go to the channel right under east 2, 62 to 70 um from their ports, as
+east 1's were in run 10 without a slew miss, and any other notch port buffer more than 60 um from
+its port is pulled back to 50 um. At placement it moved 1,040 buffers under east 2 and pulled
+1,340 others back by 45.2 um on average; the resizer then found 1,177 slew violations (279 in
+run 10) and inserted 1,935 buffers, and ``off_tiles.tcl`` moved 2,826 cells off the tiles.

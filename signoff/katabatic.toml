@@ -80,13 +80,6 @@ from = ["scan_in"]
 to = ["u_tile[*].scan_in"]
 reason = "scan_en is low in functional mode, so no scan flop captures its SI and the scan inputs are not observed"
 
-[[crossing]]
-scheme = "static"
-modes = ["func"]
-from = ["u_reg_port.rdata_q[2]"]
-to = ["scan_out"]
-reason = "a register chain's last flop drives its scan output, which the system leaves open in functional mode"
-
 # Deliberate faults that the bench must catch: the commit link's hold-off and slice rules (R15),
 # and the core copy's timing against the write count
 [[fault]]
