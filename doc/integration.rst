@@ -8,9 +8,9 @@ two inner edges of that notch, mode decision sends commits from the south, and t
 clocks, resets and test pins enter on the west edge. The ports and their protocols are specified
 in the interface document, and the floorplan, clocking and budgets in the plan.
 
-The outline below is the one fixed at freeze (top run 8). The power, drop and sign-off figures are
-those of top run 5, the last top that was routed and signed off, on the earlier 110.16 um tile, and
-of tile run 8. They are replaced by the figures of the release run.
+The outline below is the one fixed at freeze. The power, drop and sign-off figures are those of
+top run 10, the first top routed at that outline, and of tile run 8; the idle figure is still
+top run 5's estimate. They are replaced by the figures of the release run.
 
 Outline
 -------
@@ -91,17 +91,17 @@ splits each figure between the hub and the tiles.
      - Power per rail
      - Current per rail
      - Leakage
-   * - peak (sign-off workload, top run 5)
-     - 95.0 mW
-     - 135.8 mA
-     - 0.32 mW
+   * - peak (sign-off workload, top run 10)
+     - 91.2 mW (85.0 mW in the eight tiles)
+     - 130.3 mA
+     - 0.027 mW in the top's own cells; the tiles' is inside their 10.63 mW each
    * - idle (estimate, top run 5)
      - 5.9 mW
      - 8.5 mA
      - 0.32 mW
 
-The worst static drop that sign-off measured at peak power is 1.62% (11.3 mV, top run 5) against
-the top's share of 2.0%, and the tile adds at most 0.329% (2.3 mV, tile run 8) on its own.
+The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 10)
+against the top's share of 2.0%, and the tile adds at most 0.329% (2.3 mV, tile run 8) on its own.
 
 Clocks and resets
 -----------------
@@ -333,8 +333,9 @@ Known limitations
 
 - Neither level is signed off. The tile passes every sign-off check but the sdc check's driving
   cell rule, which the tile's stated input transitions replace (``signoff/pending``). The top of
-  top run 5 gave SIGNOFF OPEN, and the top at the outline of freeze is not yet routed. Every open
-  item stands in ``signoff/pending`` with its figure.
+  top run 10, routed at the outline of freeze, misses setup by 36.2 ps and hold by 9.4 ps at its
+  link ports, and 180 pins break the slew limit, from port nets of up to 175 um (sign-off of top
+  run 10). Every open item stands in ``signoff/pending`` with its figure.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics are one extraction.
 - The timing models hold no power data. Power is in the power view, where each tile counts with the
   power of its own sign-off run.
