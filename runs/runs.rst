@@ -217,6 +217,16 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers
      - 92,377 bounding box
      - ``top_09_strip.rst``
+   * - top 11
+     - katabatic, tile 8
+     - global route, stopped at iteration 21
+     - +3.3 (after the tree)
+     - 0
+     - +11.9 (FF, after the tree)
+     - 282 congested gcells
+     - -
+     - -
+     - ``top_09_strip.rst``
    * - tile ECO A
      - rate_tile, tile 8, 5 hold buffers
      - ECO detailed route (191 of 21,349 nets)

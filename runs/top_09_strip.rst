@@ -253,3 +253,13 @@ east 1's were in run 10 without a slew miss, and any other notch port buffer mor
 its port is pulled back to 50 um. At placement it moved 1,040 buffers under east 2 and pulled
 1,340 others back by 45.2 um on average; the resizer then found 1,177 slew violations (279 in
 run 10) and inserted 1,935 buffers, and ``off_tiles.tcl`` moved 2,826 cells off the tiles.
+
+After the tree, run 11 read setup +3.3 ps at SS and hold +11.9 ps at FF. Global routing did not
+converge: 637, 451, 314 and 282 congested gcells at iterations 5, 10, 15 and 20, against 174, 33
+and 2 in run 10, and it was stopped at iteration 21. At iteration 20, 229 of the 282 lay in
+x = 100 to 120 um, y = 330 to 370 um, by west 4 and west 5 at the notch's west edge, and 26 at
+the notch's south-west corner. The west links' buffers, pulled to 50 um of their ports, now sit
+in the few microns of rows between the west column and the notch edge, where the links turn into
+their channels. The rule for the west links is wrong as it stands: the next attempt keeps the
+move under east 2 (whose channel routed in run 10) and gives the west port nets their reach by
+repair along the channel instead of by placing their buffers by the edge.
