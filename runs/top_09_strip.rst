@@ -263,3 +263,6 @@ in the few microns of rows between the west column and the notch edge, where the
 their channels. The rule for the west links is wrong as it stands: the next attempt keeps the
 move under east 2 (whose channel routed in run 10) and gives the west port nets their reach by
 repair along the channel instead of by placing their buffers by the edge.
+
+``link_buffers.tcl`` is therefore back at run 10's version (byte for byte, so that the flow
+rebuilds run 10), and run 11's version stays in the history at ``8c04f2c``.

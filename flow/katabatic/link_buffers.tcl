@@ -1,32 +1,22 @@
-# Port buffers of the notch links: near enough to their ports, and out of the strip under the notch
+# Port buffers of the links that cross east 2, moved to the channel at their own tile
 
-# Each input on the notch edges is driven from outside by a BUFx4, and each output loads 5 fF, so
-# the wire between a port and its buffer is driven by that BUFx4 or loads the buffer with the
-# whole run. Global placement leaves a port buffer anywhere between its two fixed ends, since it
-# costs the same wire wherever it sits on the way.
-#
-# Top run 8: most of east 0's port buffers (375) landed in the 5 um strip between east 2 and the
-# notch's south edge, each with a BUFx12f repeater (99), and with east 2's own port and hold
-# buffers the strip held 2,304 cells; global routing kept 31 overflows there.
-# Top run 10 moved the port buffers of east 0 and east 1 beside their tile pins. The strip routed,
-# but the BUFx4 outside then drove east 0's links 130 to 175 um down to the channel above east 0:
-# 56 port buffer inputs read 0.40 to 0.53 ns of slew at SS against 0.32, and 23 more on west
-# links whose buffers sat 60 to 110 um from their ports.
-#
-# Here the buffers of links that cross east 2 go to the channel right under east 2, 62 to 70 um
-# from their ports, which east 1's buffers already used in run 10 without a slew miss; repair
-# then drives on to east 0. Any other notch port buffer more than 60 um from its port is pulled
-# back along the line to its port until it is 50 um from it.
+# The links of east 0 and east 1 enter on the notch's south edge and run down over east 2 on
+# M7 to pins on their tiles' north edges. Global placement leaves each port buffer anywhere
+# along that run, since a buffer between two fixed ends costs the same wire wherever it sits,
+# and most of east 0's buffers (375) landed in the 5 um strip between east 2 and the notch,
+# each followed there by a BUFx12f repeater (99) for the 130 um run. With east 2's own port
+# and hold buffers the strip held 2,304 cells, and global routing stayed at 31 overflows in it
+# (top run 8). Here each such buffer goes to the channel above the tile pin it serves, where it
+# drives a few microns to the pin; the M7 run is driven from outside the port, and the strip
+# keeps only east 2's own buffers. Outputs are treated alike: the buffer sits by the tile's
+# output pin and drives the run to the port.
 
 source $::env(KATABATIC_FLOW)/geometry.tcl
 
 set block [ord::get_db_block]
 set dbu $::floorplan::dbu
 set row [::floorplan::microns $::floorplan::row_height]
-set halo [::floorplan::microns 1.08]
 set rows_used 8
-set reach_limit [::floorplan::microns 60.0]
-set reach_target [::floorplan::microns 50.0]
 
 # The other end of a port buffer: the tile pin on its far net, if there is exactly one
 proc link_buffer_tile_pin {inst port_net} {
@@ -55,28 +45,12 @@ proc link_buffer_tile_pin {inst port_net} {
 set notch_y [::floorplan::microns $::floorplan::notch_y]
 set notch_x [::floorplan::microns $::floorplan::notch_x]
 set slot_height [::floorplan::microns $::floorplan::slot_height]
-
-# East 2: the tile right under the notch's south edge
-set east2 ""
-foreach inst $::floorplan::tiles {
-  if {[dict get $::floorplan::tile_slot [::floorplan::tile_index $inst]] eq "east2"} {
-    set east2 $inst
-  }
-}
-if {$east2 eq ""} {
-  error "link buffers: no tile in slot east2"
-}
-set under_east2 [expr {[[$east2 getBBox] yMin] - $halo}]
-
-set crossing {}
+array set moves {}
 set examined 0
-set pulled 0
-set pulled_sum 0.0
+set longest 0
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
-  set on_south [expr {abs([$box yMax] - $notch_y) <= 1 && [$box xMin] >= $notch_x}]
-  set on_west [expr {abs([$box xMax] - $notch_x) <= 1 && [$box yMin] >= $notch_y}]
-  if {!$on_south && !$on_west} continue
+  if {abs([$box yMax] - $notch_y) > 1 || [$box xMin] < $notch_x} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set buffers {}
@@ -89,46 +63,41 @@ foreach bterm [$block getBTerms] {
   set buffer [lindex $buffers 0]
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   incr examined
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
   set pin [link_buffer_tile_pin $buffer $net]
-  if {$on_south && $pin ne "" && $notch_y - [[[$pin getInst] getBBox] yMax] >= $slot_height} {
-    lassign [$pin getAvgXY] ok px py
-    if {!$ok} {
-      error "link buffers: no location for [[[$pin getInst] getName]]/[[$pin getMTerm] getName]"
-    }
-    lappend crossing [list $px $buffer]
-    continue
+  if {$pin eq ""} continue
+  set tile [$pin getInst]
+  # Only tiles that lie across another tile from the edge: east 2 itself is under it.
+  if {$notch_y - [[$tile getBBox] yMax] < $slot_height} continue
+  lassign [$pin getAvgXY] ok px py
+  if {!$ok} {
+    error "link buffers: no location for [[$tile getName]]/[[$pin getMTerm] getName]"
   }
-
-  # Any other: no further than the limit from its port
-  lassign [$buffer getLocation] bx by
-  set distance [expr {abs($bx - $port_x) + abs($by - $port_y)}]
-  if {$distance <= $reach_limit} continue
-  set f [expr {double($reach_target) / $distance}]
-  set x [expr {round($port_x + ($bx - $port_x) * $f)}]
-  set y [expr {round($port_y + ($by - $port_y) * $f)}]
-  $buffer setLocation $x $y
-  incr pulled
-  set pulled_sum [expr {$pulled_sum + ($distance - $reach_target) / double($dbu)}]
+  lappend moves([$tile getName]) [list $px $buffer [expr {[[$tile getBBox] yMax]}]]
 }
 
-# Links across east 2: spread over the top rows of the channel under it, in the order of the pins
-set k 0
-set sum 0.0
-foreach entry [lsort -integer -index 0 $crossing] {
-  lassign $entry px buffer
-  set master [$buffer getMaster]
-  set x [expr {$px - [$master getWidth] / 2}]
-  set y [expr {$under_east2 - [$master getHeight] - $row * ($k % $rows_used)}]
-  lassign [$buffer getLocation] x0 y0
-  set sum [expr {$sum + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-  $buffer setLocation $x $y
-  incr k
+set moved 0
+foreach tile [lsort [array names moves]] {
+  # Spread over the lowest rows of the channel above the tile, in the order of the pins
+  set k 0
+  set sum 0.0
+  foreach entry [lsort -integer -index 0 $moves($tile)] {
+    lassign $entry px buffer top
+    set master [$buffer getMaster]
+    set x [expr {$px - [$master getWidth] / 2}]
+    set y [expr {$top + $row * (1 + $k % $rows_used)}]
+    lassign [$buffer getLocation] x0 y0
+    set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    set sum [expr {$sum + $distance}]
+    set longest [expr {max($longest, $distance)}]
+    $buffer setLocation $x $y
+    incr k
+  }
+  incr moved $k
+  puts [format "Link buffers of %s: %d moved to the channel above it, %.1f um on average" \
+    $tile $k [expr {$sum / $k}]]
 }
 if {$examined == 0} {
-  error "link buffers: no buffered port found on the notch's edges"
+  error "link buffers: no buffered port found on the notch's south edge"
 }
-puts [format "Link buffers: %d buffered notch ports; %d links across east 2 moved under it (%.1f um on average), %d others pulled to 50 um of their ports (%.1f um on average)" \
-  $examined $k [expr {$k ? $sum / $k : 0.0}] $pulled [expr {$pulled ? $pulled_sum / $pulled : 0.0}]]
+puts [format "Link buffers: %d of %d buffered south-edge ports moved, longest move %.1f um" \
+  $moved $examined $longest]
