@@ -208,7 +208,11 @@ simulation, coverage and mutants pass. Clocks: the port registers lie within 52.
 (run 5: 125.6 ps and 144 pins). The crossings check failed on the entry for the register chain's
 last flop and ``scan_out``: since ``scan_out[34]`` is timed on ``reg_clk`` there is no crossing
 there, and the entry is removed. The levels check failed because the tile's last sign-off report
-predates its ``tool:`` row.
+predates its ``tool:`` row. After the tile's sign-off was run again (SIGNOFF OPEN, 26 passed, open
+on the sdc driver rows only) and the stale rows and entry were removed, ``signoff run --only
+crossings,routing,constrained,levels`` on the same database passed crossings, routing and
+constrained, and left levels open on the tile's open item; so the top of run 10 stands open on
+slack, clocks, electrical and levels.
 
 Electrical: 180 pins over the 0.32 ns slew limit at SS, 47 at TT and 30 at FF. Of the first 101
 that a probe located, 79 are port buffer inputs: 56 of them east 0's buffers, which this run had
