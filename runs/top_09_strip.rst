@@ -270,3 +270,12 @@ repair along the channel instead of by placing their buffers by the edge.
 
 ``link_buffers.tcl`` is therefore back at run 10's version (byte for byte, so that the flow
 rebuilds run 10), and run 11's version stays in the history at ``8c04f2c``.
+
+Hand-off views of run 10
+------------------------
+
+``make handoff HANDOFF_FLOW= HANDOFF_RUN="top run 10"`` wrote every view of both levels. Of the
+read-backs, 37 passed and two failed, both in the top's shift mode at FF: OpenSTA on the written
+netlist, SPEF and SDC read setup 455.62 ps against sign-off's 472.05 ps (-16.43 ps) and hold
+0.54 ps against -4.15 ps (+4.69 ps), where the tolerance is 2 ps. The func mode and the tile
+agree within 1 ps. The cause is not yet read, and no manifest was written from this run.
