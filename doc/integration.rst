@@ -301,9 +301,11 @@ as the top, without the bump map.
      - ``katabatic_ss.spef``, ``katabatic_tt.spef``, ``katabatic_ff.spef``
      - sign-off's extraction for SS, TT and FF
    * - constraints
-     - ``katabatic_func.sdc``, ``katabatic_shift.sdc``
-     - each mode's constraints as the timer holds them on the final layout, self-contained, in ps
-       and fF
+     - ``katabatic_func_ss.sdc`` and the five like it
+     - each mode's constraints at each corner as the timer holds them on the final layout,
+       self-contained, in ps and fF. The port delays count from the hub registers' mean clock
+       arrival, which the timer writes out as one register's clock pin, and that register differs
+       between corners, so each corner has its own file.
    * - bump map
      - ``katabatic_bump_map.csv``
      - net, indices and centre of every bump site

@@ -278,4 +278,13 @@ Hand-off views of run 10
 read-backs, 37 passed and two failed, both in the top's shift mode at FF: OpenSTA on the written
 netlist, SPEF and SDC read setup 455.62 ps against sign-off's 472.05 ps (-16.43 ps) and hold
 0.54 ps against -4.15 ps (+4.69 ps), where the tolerance is 2 ps. The func mode and the tile
-agree within 1 ps. The cause is not yet read, and no manifest was written from this run.
+agree within 1 ps. No manifest was written from this run.
+
+The cause: each mode SDC counts its port delays from the hub registers' mean clock arrival
+(``at_mean_arrival``), which the timer writes out as the clock pin of the register nearest that
+mean. The hand-off wrote one SDC a mode, measured at SS, where that register in shift was
+``u_stale_count.events_q[5]``; at FF sign-off measures again and takes
+``u_reg_sync.status_overflow[6]``. ``scripts/handoff/views.sh`` now writes one SDC for each mode
+and corner, each in a session with only that corner loaded. Written so at FF from run 10's
+database and read back with the same netlist and SPEF, the shift mode gave setup 472.05 ps and
+hold -4.15 ps, equal to sign-off's to 0.01 ps.

@@ -22,7 +22,7 @@ set kinds {
   lef {%s.lef}
   netlist {%s.v}
   spef {%s_ss.spef %s_tt.spef %s_ff.spef}
-  sdc {%s_func.sdc %s_shift.sdc}
+  sdc {%s_func_ss.sdc %s_func_tt.sdc %s_func_ff.sdc %s_shift_ss.sdc %s_shift_tt.sdc %s_shift_ff.sdc}
   liberty {%s_func_ss.lib %s_func_tt.lib %s_func_ff.lib %s_shift_ss.lib %s_shift_tt.lib %s_shift_ff.lib}
   power {%s_power.csv}
   scan {%s_scan.txt}

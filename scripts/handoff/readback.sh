@@ -24,7 +24,7 @@ check() {
 for mode in func shift; do
     for corner in ss tt ff; do
         check "lef_${mode}_$corner" env DESIGN="$DESIGN" WORK="$WORK/${DESIGN}_lef_${mode}_$corner" TECH_LEF="$TECH_LEF" \
-            LEF="$views/$DESIGN.lef" LIBERTY="$views/${DESIGN}_${mode}_$corner.lib" SDC="$views/${DESIGN}_$mode.sdc" \
+            LEF="$views/$DESIGN.lef" LIBERTY="$views/${DESIGN}_${mode}_$corner.lib" SDC="$views/${DESIGN}_${mode}_$corner.sdc" \
             ODB="$ODB" SIGNOFF_CONFIG="$SIGNOFF_CONFIG" SUPPLY_LAYERS="$SUPPLY_LAYERS" \
             BLOCKED_LAYERS="$BLOCKED_LAYERS" OPEN_LAYERS="$OPEN_LAYERS" \
             openroad -no_init -exit "$here/readback_lef_lib.tcl"
@@ -40,7 +40,7 @@ for mode in func shift; do
     for corner in SS TT FF; do
         libs=LIBS_$corner
         check "sta_${mode}_${corner,,}" env DESIGN="$DESIGN" MODE=$mode CORNER=$corner TOLERANCE_PS="$TOLERANCE_PS" \
-            NETLIST="$views/$DESIGN.v" SPEF="$views/${DESIGN}_${corner,,}.spef" SDC="$views/${DESIGN}_$mode.sdc" \
+            NETLIST="$views/$DESIGN.v" SPEF="$views/${DESIGN}_${corner,,}.spef" SDC="$views/${DESIGN}_${mode}_${corner,,}.sdc" \
             REPORT="$SIGNOFF/report.json" LIBERTY="${!libs}" \
             MACRO_LIBERTY="${MACRO:+$VIEWS/$MACRO/${MACRO}_func_${corner,,}.lib}" \
             WORK="$WORK/${DESIGN}_sta_${mode}_${corner,,}" \

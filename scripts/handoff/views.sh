@@ -38,11 +38,18 @@ done
 session abstract VIEW=abstract DESIGN="$DESIGN" ODB="$ODB" OUT="$out" WORK="$WORK/$DESIGN" \
     SUPPLY_LAYERS="$SUPPLY_LAYERS" OPEN_LAYERS="$OPEN_LAYERS"
 
-# Constraints of each mode, measured at SS
+# Constraints of each mode and corner, one a session. The mode SDCs count port delays from the
+# clock's mean arrival at the hub registers (at_mean_arrival), which the timer measures at the
+# corner loaded and writes out as one register's clock pin. That pin differs between corners: a
+# shift SDC measured at SS and read at FF put the top 16.4 ps off sign-off (top run 10).
 for mode in func shift; do
-    session "sdc_$mode" VIEW=sdc DESIGN="$DESIGN" MODE=$mode CORNER=SS ODB="$ODB" SPEF="$out/${DESIGN}_ss.spef" \
-        LIBERTY="$LIBS_SS" MACRO_LIBERTY="${MACRO:+$VIEWS/$MACRO/${MACRO}_${mode}_ss.lib}" \
-        MODE_SDC="constraints/${DESIGN}_$mode.sdc" ROOT="$SDC_ROOT" OUT="$out" WORK="$WORK/${DESIGN}_sdc_$mode"
+    for corner in SS TT FF; do
+        libs=LIBS_$corner
+        session "sdc_${mode}_${corner,,}" VIEW=sdc DESIGN="$DESIGN" MODE=$mode CORNER=$corner ODB="$ODB" \
+            SPEF="$out/${DESIGN}_${corner,,}.spef" LIBERTY="${!libs}" \
+            MACRO_LIBERTY="${MACRO:+$VIEWS/$MACRO/${MACRO}_${mode}_${corner,,}.lib}" \
+            MODE_SDC="constraints/${DESIGN}_$mode.sdc" ROOT="$SDC_ROOT" OUT="$out" WORK="$WORK/${DESIGN}_sdc_${mode}_${corner,,}"
+    done
 done
 
 # Timing models, one mode and corner a session
@@ -64,7 +71,7 @@ session idle VIEW=idle DESIGN="$DESIGN" MODE=func CORNER=TT ODB="$ODB" SPEF="$ou
 
 # Scan chains, traced through the tiles
 if ! env DESIGN="$DESIGN" ODB="$ODB" TILE_ODB="${TILE_ODB:-}" CHAINS="$results/scan_chains.txt" \
-    SHIFT_SDC="$out/${DESIGN}_shift.sdc" OUT="$out/${DESIGN}_scan.txt" \
+    SHIFT_SDC="$out/${DESIGN}_shift_ss.sdc" OUT="$out/${DESIGN}_scan.txt" \
     openroad -no_init -exit "$here/scan.tcl" > "$LOGS/${DESIGN}_scan.log" 2>&1; then
     tail -n 20 "$LOGS/${DESIGN}_scan.log"
     exit 1

@@ -204,18 +204,19 @@ if {$view eq "idle"} {
 if {$view eq "sdc"} {
   source $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
-  set written $work/${design}_$mode.sdc
+  set name ${design}_${mode}_[string tolower $::env(CORNER)].sdc
+  set written $work/$name
   write_sdc -no_timestamp -digits 4 $written
 
   # The kit's libraries time in ps and fF, and the written constraints say so.
   set file [open $written]
   set text [read $file]
   close $file
-  set file [open $out/${design}_$mode.sdc w]
+  set file [open $out/$name w]
   puts $file "set_units -time ps -capacitance fF"
   puts -nonewline $file $text
   close $file
-  puts "constraints: $out/${design}_$mode.sdc"
+  puts "constraints: $out/$name"
   exit
 }
 
