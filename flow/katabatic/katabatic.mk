@@ -33,7 +33,7 @@ KATABATIC_SYNTH_IN := $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(CURDIR)/constrain
     $(KATABATIC_FLOW)/config.mk $(KATABATIC_FLOW)/synth_blackbox.tcl
 KATABATIC_FLOORPLAN_IN := $(KATABATIC_STAMPS)/synth $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/config.mk \
     $(addprefix $(KATABATIC_FLOW)/,geometry.tcl outline.tcl notch.tcl tiles.tcl pins.tcl pdn.tcl pdn_post.tcl bumps.tcl \
-        parasitics.tcl scan.tcl scan_swap.tcl) $(CURDIR)/flow/common/scan.tcl
+        parasitics.tcl scan.tcl scan_swap.tcl notch_band.tcl) $(CURDIR)/flow/common/scan.tcl
 KATABATIC_PLACE_IN := $(KATABATIC_STAMPS)/floorplan $(KATABATIC_FLOW)/config.mk \
     $(addprefix $(KATABATIC_FLOW)/,resize.tcl scan.tcl scan_stitch.tcl clock_ports.tcl hub_region.tcl link_buffers.tcl off_tiles.tcl geometry.tcl)
 KATABATIC_CTS_IN := $(KATABATIC_STAMPS)/place $(KATABATIC_FLOW)/backend.mk $(KATABATIC_FLOW)/clock.tcl \

@@ -18,3 +18,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
         odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
     }
 }
+
+# One pitch of the vertical layers' tracks along the west edge (notch_band.tcl)
+source $::env(KATABATIC_FLOW)/notch_band.tcl
+::katabatic::notch_band
