@@ -94,9 +94,11 @@ cts-top: place-top
 	@grep -E '^(worst slack|tns) |^  (slow|fast) +hub ' $(KATABATIC_LOGS)/4_1_cts.log
 
 # Global route; the stage fails on any overflow left. The layer table is the router's own.
+# After the flow's own repairs, slew and capacitance are repaired once more (post_grt_repair.tcl).
 global-route-top: cts-top
-	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/global_route $(KATABATIC_STAMPS)/cts $(KATABATIC_FLOW)/global_route.tcl $(KATABATIC_FLOW)/off_tiles.tcl -- \
-	    $(KATABATIC_ORFS) do-5_1_grt
+	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/global_route $(KATABATIC_STAMPS)/cts $(KATABATIC_FLOW)/global_route.tcl $(KATABATIC_FLOW)/off_tiles.tcl \
+	    $(KATABATIC_FLOW)/post_grt_repair.tcl -- \
+	    $(KATABATIC_ORFS) POST_GLOBAL_ROUTE_TCL=$(KATABATIC_FLOW)/post_grt_repair.tcl do-5_1_grt
 	@$(MAKE) --no-print-directory congestion-top
 	@grep -E '"globalroute__(timing__(setup|hold)__(ws|tns)|route__wirelength|design__instance__(count|utilization))"' \
 	    $(KATABATIC_LOGS)/5_1_grt.json

@@ -1,0 +1,26 @@
+# Slew and capacitance repaired again after the flow's timing repair at global route
+
+# The flow repairs slew and capacitance at global route (repair_design) before it repairs
+# timing, and the hold buffers of that timing repair then sit at the far ends of long link
+# wires, each driven from a port buffer or a BUFx2 of its own. In top run 12 the global-route
+# estimate after the stage read 20 slew misses that no repair followed, the worst on hold
+# buffers' inputs (0.45 ns against 0.32) and on tile pins that a hold buffer drives across a
+# channel (0.21 ns against 0.08). Sign-off reads more slew on the extracted layout than the
+# estimate does (top run 10: 180 pins at SS), so the pass here keeps a margin of 20% below each
+# limit. Its buffers are legalized off the tiles (off_tiles.tcl wraps detailed_placement) and
+# routed by the incremental global route.
+#
+# On run 12's database after the tree, the pass found 297 pins inside the margin, added 257
+# buffers on 241 nets and resized 64 cells, with no overflow after. The estimate then read 7
+# tile pins up to 10.8 ps over their 80 ps limit and none over 0.32 ns; setup stayed at
+# -19.4 ps and hold at +15.0 ps.
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
