@@ -103,7 +103,9 @@ First review
        run 10's global route (``runs/top_09_strip.rst``): 789 wires over east 2 on 1,502 free
        tracks (53%), 642 over west 3 (43%), 466 over east 1 (31%), and 3,420 wires into the
        west column on 3,425 free tracks; no overflow, and run 10 routes in detail with no
-       marker.
+       marker. Top run 12 (``runs/top_12_links.rst``): 784 over east 2 (52%), 649 over west 3
+       (43%), 543 over east 1 (36%) and 3,295 into the west column on 3,425; no overflow, and
+       no marker in detail.
    * - R9
      - 58% of a 4,600 um² core leaves 0.069 um² a cell for the 20,000 cells beside the flops,
        less than ASAP7 logic takes, and the area grows 8 to 24% from the scan netlist to routing.
@@ -208,7 +210,8 @@ the requirements, the plan and the interface only.
        overflow.
      - top runs 2 to 4 (global route, congestion maps and cut counts); recounted at the outline
        of freeze on top runs 9 and 10 (``runs/top_09_strip.rst``): every cut routes with no
-       overflow, the west entry at 3,420 wires on 3,425 free tracks
+       overflow, the west entry at 3,420 wires on 3,425 free tracks; top run 12: 3,295 on 3,425,
+       no overflow (``runs/top_12_links.rst``)
    * - R17
      - Pin slots on the notch edges were counted before the straps. After the M7, M5 and M6
        straps the edges are 79% to 84% full rather than three quarters.

@@ -227,6 +227,16 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - -
      - ``top_09_strip.rst``
+   * - top 12
+     - katabatic, tile 8
+     - sign-off (recorded)
+     - +8.1 (extracted)
+     - 0
+     - -11.0 (FF)
+     - 0
+     - 0 router markers, DRC 0
+     - 92,377 bounding box
+     - ``top_12_links.rst``
    * - tile ECO A
      - rate_tile, tile 8, 5 hold buffers
      - ECO detailed route (191 of 21,349 nets)

@@ -10,11 +10,11 @@ katabatic,core_area_um2,91022.4
 katabatic,die_area_um2,92377.2
 katabatic,excepted_endpoints,753
 katabatic,exceptions,19
-katabatic,hold_slack_ns,-0.009366
+katabatic,hold_slack_ns,-0.010984
 katabatic,max_delays_ns,0.8888
 katabatic,period_ns,0.8888
 katabatic,power_mw,91.2057
-katabatic,setup_slack_ns,-0.036198
+katabatic,setup_slack_ns,0.008099
 katabatic,sustained_points_ratio,1
 katabatic,synth_cells,5222
 katabatic,timed_endpoints,11936
