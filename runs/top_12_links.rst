@@ -101,9 +101,23 @@ wires on M5's RC (``parasitics.tcl``), and once on sign-off's FF SPEF.
 
 The estimate puts the launch branch 37 ps later than extraction and the capture branch only
 11 ps later, so the flow's hold repair (15 ps margin at FF) saw these paths as met. The core
-tree's long branch to the ICG is routed on wider, higher layers than the M5 model assumes. The
+tree's long branch to the ICG has less wire delay on the routed layout than the M5 model gives. The
 fix is either a clock wire model fitted to the routed tree or hold repair on extracted
 parasitics; neither is in the flow yet.
+
+The same session, with the clock wire model set to each layer in turn (``set_wire_rc -clock
+-layer``, placement estimate), read this path's hold slack as:
+
+.. code-block:: text
+
+   clock wires on M5 (the flow's)   +16.6 ps   worst hold of the design +11.2 ps
+   clock wires on M6                 +1.9 ps   worst +1.9 ps
+   clock wires on M7                 -5.5 ps   worst -5.5 ps
+   extracted (sign-off's FF SPEF)   -11.0 ps   worst -11.0 ps
+
+M7 comes within 5.5 ps of extraction, inside the flow's 15 ps hold margin. The model is read by
+every stage from the floorplan on (``parasitics.tcl``), so the change needs a run from the
+floorplan; setup under it has not been read.
 
 Slew at global route
 ~~~~~~~~~~~~~~~~~~~~
