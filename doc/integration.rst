@@ -9,8 +9,8 @@ clocks, resets and test pins enter on the west edge. The ports and their protoco
 in the interface document, and the floorplan, clocking and budgets in the plan.
 
 The outline below is the one fixed at freeze. The power, drop and sign-off figures are those of
-top run 10, the first top routed at that outline, and of tile run 8; the idle figure is still
-top run 5's estimate. They are replaced by the figures of the release run.
+top run 12, routed at that outline, and of tile run 8; the idle figure is the hand-off's estimate
+on top run 12. They are replaced by the figures of the release run.
 
 Outline
 -------
@@ -91,16 +91,16 @@ splits each figure between the hub and the tiles.
      - Power per rail
      - Current per rail
      - Leakage
-   * - peak (sign-off workload, top run 10)
-     - 91.2 mW (85.0 mW in the eight tiles)
-     - 130.3 mA
-     - 0.027 mW in the top's own cells; the tiles' is inside their 10.63 mW each
-   * - idle (estimate, top run 5)
+   * - peak (sign-off workload, top run 12)
+     - 91.4 mW (85.0 mW in the eight tiles)
+     - 130.6 mA
+     - 0.33 mW (0.028 mW in the top's own cells)
+   * - idle (vectorless estimate, clock gates closed, top run 12)
      - 5.9 mW
-     - 8.5 mA
-     - 0.32 mW
+     - 8.4 mA
+     - 0.49 mW
 
-The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 10)
+The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 12)
 against the top's share of 2.0%, and the tile adds at most 0.329% (2.3 mV, tile run 8) on its own.
 
 Clocks and resets
@@ -276,6 +276,12 @@ each with its size, SHA-256, the commit and the run that made it in ``scripts/ha
 and the run must be named (``HANDOFF_RUN="top run 6"``, for example). The tile gets the same set
 as the top, without the bump map.
 
+The committed manifest lists the views of tile run 8 and top run 12 (41 files). They were written
+from a copy of run 12's final database (``HANDOFF_FLOW=`` with ``HANDOFF_TOP_ODB``) and read back
+with ``make handoff-readback``: all 38 read-backs of the two levels pass, and OpenSTA on the
+written netlist, SPEF and SDC gives sign-off's worst setup and hold slack to 0.01 ps in both modes
+at SS, TT and FF.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 30 48
@@ -335,9 +341,10 @@ Known limitations
 
 - Neither level is signed off. The tile passes every sign-off check but the sdc check's driving
   cell rule, which the tile's stated input transitions replace (``signoff/pending``). The top of
-  top run 10, routed at the outline of freeze, misses setup by 36.2 ps and hold by 9.4 ps at its
-  link ports, and 180 pins break the slew limit, from port nets of up to 175 um (sign-off of top
-  run 10). Every open item stands in ``signoff/pending`` with its figure.
+  top run 12, routed at the outline of freeze, meets setup at every corner (+8.1 ps at SS) and
+  misses hold by up to 11.0 ps at FF on 23 paths inside the hub, and 271 pins break the slew
+  limit at SS (sign-off of top run 12). Every open item stands in ``signoff/pending`` with its
+  figure.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics are one extraction.
 - The timing models hold no power data. Power is in the power view, where each tile counts with the
   power of its own sign-off run.
