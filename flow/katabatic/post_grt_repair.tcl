@@ -24,3 +24,8 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# The flow writes route.guide before this hook, so the guides are written again to match the
+# database (top run 13's route.guide lacked the new buffers' nets, and the congestion map
+# refused it).
+write_guides $::env(RESULTS_DIR)/route.guide
