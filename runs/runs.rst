@@ -229,10 +229,20 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - ``top_09_strip.rst``
    * - top 12
      - katabatic, tile 8
-     - sign-off (recorded)
+     - sign-off (record renewed on slack only)
      - +8.1 (extracted)
      - 0
      - -11.0 (FF)
+     - 0
+     - 0 router markers, DRC 0
+     - 92,377 bounding box
+     - ``top_12_links.rst``
+   * - top 13
+     - katabatic, tile 8
+     - sign-off (recorded)
+     - +12.6 (extracted)
+     - 0
+     - -11.1 (FF)
      - 0
      - 0 router markers, DRC 0
      - 92,377 bounding box

@@ -139,6 +139,52 @@ stages kept) it found 297 pins inside the margin, added 257 buffers on 241 nets 
 cells, with no overflow after. The estimate then read 7 tile pins up to 10.8 ps over their 80 ps
 limit and none over 0.32 ns; setup stayed at -19.4 ps and hold at +15.0 ps.
 
+The stage's metrics (``5_1_grt.json``) are reported before the hook and so match run 12's. The
+flow also writes ``route.guide`` before the hook, so run 13's guide file lacked the new nets; the
+detailed router reads the database's guides and was not affected, and the hook now writes the
+guides again (``efeae19``). The committed congestion map of run 13 was drawn with guides
+written from its ``5_1_grt.odb`` in a session of their own.
+
+.. code-block:: text
+
+   detailed route           markers after each pass: 4,580, 877, 626, 215, 128, 53, 33, 32, 32,
+                            14, 14, 3, 3, 0; 1 h 09 min at 8 threads, 19.1 GB;
+                            549,929 um, 184,990 vias
+   final report             setup -16.5 ps, hold -13.5 ps; 20,716 top-level instances,
+                            utilization 53.5%
+
+Sign-off of run 13
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/katabatic.toml --record --out build/signoff/katabatic_r13 -j 8``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN katabatic (not signed off): 27 passed; open: slack, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, record (written: setup +12.6 ps, hold -11.1 ps,
+   power 91.6 mW)
+   PASS  clocks (13 of 13), drc (2,669 s), lvs, routing, ir (VDD 1.33%, VSS 1.23%), power,
+         crossings, constrained, faults and the rest
+
+Against run 12: slew at SS on 110 pins (271), worst 0.422 ns at ``input1633/A``: 102 tile input
+pins over their 80 ps, 5 port buffer inputs and 4 hold cell pins; 17 pins at TT and 7 at FF
+(worst ``u_tile[5]/pt_offset[31]``, 96.9 ps). Hold is as in run 12 (-11.1 ps at FF on 24
+endpoints, the same paths), and setup passes at every corner.
+
+The project's own checks on run 13:
+
+.. code-block:: text
+
+   make check-targets          channels 10.26 um, SLVT 12.2% (tile), 14.1% (top's own cells),
+                               12.4% (flat), utilization 57.7%, bumps: all targets met
+   make check-scan-shift-top   35 chains, 27,939 flops, 0 errors: SCAN_SHIFT_TOP PASS
+   make instance-ir            worst VSS at u_tile[4] (west 5) 1.346% (limit 3.0%): PASS
+   make flat-timing            func SS setup -1.0 ps (rt_ready[6] into u_tile[6]'s queue clock
+                               gate, 2 endpoints), hold -7.2 ps; func FF hold -11.1 ps; shift FF
+                               hold -5.4 ps; shift SS passes: FAIL
+
+The pictures in ``doc/images`` (routed top, congestion at global route) are of run 13.
+
 ECO trial on run 10
 -------------------
 
