@@ -15,9 +15,21 @@
 # tile pins up to 10.8 ps over their 80 ps limit and none over 0.32 ns; setup stayed at
 # -19.4 ps and hold at +15.0 ps.
 
+# The estimate also reads low at the tiles' data inputs. In top run 13, after this pass, it read
+# 7 tile pins over their 80 ps limit (worst 90.8 ps), where sign-off's extraction read 102 at SS,
+# in the channels, where the link wires run side by side and their coupling is above the
+# platform's averaged layer capacitance. For this pass those pins are held to 60 ps, and with the
+# margin the repair aims at 48 ps there. The limit goes back to 80 ps after the repair, before
+# the flow writes the stage's SDC; the tile views keep 80 ps.
+set tile_data_inputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == input && name != clk"]
+puts "post-route repair: [llength $tile_data_inputs] tile data inputs held to 60 ps"
+set_max_transition 60 $tile_data_inputs
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10 -verbose
+# back to the views' 80 ps before the flow writes the stage's SDC
+set_max_transition 80 $tile_data_inputs
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
