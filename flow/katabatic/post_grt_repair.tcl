@@ -15,21 +15,41 @@
 # tile pins up to 10.8 ps over their 80 ps limit and none over 0.32 ns; setup stayed at
 # -19.4 ps and hold at +15.0 ps.
 
-# The estimate also reads low at the tiles' data inputs. In top run 13, after this pass, it read
-# 7 tile pins over their 80 ps limit (worst 90.8 ps), where sign-off's extraction read 102 at SS,
-# in the channels, where the link wires run side by side and their coupling is above the
-# platform's averaged layer capacitance. For this pass those pins are held to 60 ps, and with the
-# margin the repair aims at 48 ps there. The limit goes back to 80 ps after the repair, before
-# the flow writes the stage's SDC; the tile views keep 80 ps.
-set tile_data_inputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == input && name != clk"]
-puts "post-route repair: [llength $tile_data_inputs] tile data inputs held to 60 ps"
-set_max_transition 60 $tile_data_inputs
-
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-# back to the views' 80 ps before the flow writes the stage's SDC
-set_max_transition 80 $tile_data_inputs
+
+# The estimate also reads low at the tiles' data inputs. In top run 13, after this pass, it read
+# 7 tile pins over their 80 ps limit (worst 90.8 ps), where sign-off's extraction read 102 at SS,
+# in the channels, where the link wires run side by side and their coupling is above the
+# platform's averaged layer capacitance. A second pass repairs only the nets into tile data
+# inputs, with a margin of 40% (48 ps at those pins). OpenSTA sets no max transition on a pin,
+# so the other nets are held by dont_touch for that pass and let go after it.
+set tile_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "rate_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      dict set tile_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![dict exists $tile_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "post-route repair: second pass on [dict size $tile_nets] nets into tile data inputs, [llength $held] nets held"
+repair_design -slew_margin 40 -cap_margin 10 -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
