@@ -10,9 +10,13 @@ export POST_CTS_TCL = $(KATABATIC_FLOW)/clock.tcl
 export KATABATIC_MODE_SDC = $(KATABATIC_ROOT)/constraints/katabatic_func.sdc
 
 # Timing repair
-# Hold is repaired to 15 ps at the fast corner, to cover the step to extracted parasitics
-# and the change of the tile's views from its tree-built database to its routed one.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 30 ps at the fast corner, to cover the step from the global-route
+# estimate to extracted parasitics. With 15 ps, top run 14 (clock wires modelled on M7) met
+# hold inside the hub but missed it by up to 10.1 ps at FF (12.3 ps in shift) on 170 port-to-tile
+# paths, which the estimate had read at 15 ps or more: the clock arrivals at the tile pins and
+# at the register that the port budgets count from move by about 25 ps from the estimate to
+# extraction. Run 12 (M5 model) missed by 11.0 ps inside the hub for the same reason.
+export HOLD_SLACK_MARGIN = 30
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(KATABATIC_FLOW)/global_route.tcl

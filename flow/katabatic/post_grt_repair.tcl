@@ -19,43 +19,21 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 
-# The estimate also reads low at the tiles' data inputs. In top run 13, after this pass, it read
-# 7 tile pins over their 80 ps limit (worst 90.8 ps), where sign-off's extraction read 102 at SS,
-# in the channels, where the link wires run side by side and their coupling is above the
-# platform's averaged layer capacitance. A second pass repairs only the nets into tile data
-# inputs, with a margin of 40% (48 ps at those pins). OpenSTA sets no max transition on a pin,
-# so the other nets are held by dont_touch for that pass and let go after it.
-set tile_nets [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "rate_tile"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
-      dict set tile_nets [$net getName] 1
-    }
-  }
-}
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {![dict exists $tile_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-puts "post-route repair: second pass on [dict size $tile_nets] nets into tile data inputs, [llength $held] nets held"
-repair_design -slew_margin 40 -cap_margin 10 -verbose
-foreach net $held {
-  $net setDoNotTouch 0
-}
-
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# Top run 14 added a second pass on the nets into tile data inputs, at a 40% margin with the
+# other nets held by dont_touch. It put 590 buffers on 589 nets, most of them over the tiles, and
+# the legalization then moved 738 cells off the tiles by 42.9 um on average (off_tiles.tcl): the
+# estimate read setup at -32.6 ps (from -7.4 ps) and 24 tile pins over 80 ps, and sign-off read
+# 205 pins over their limit at SS, against 110 in run 13 without that pass. A trial that
+# repaired again after the legalization ended as badly (492 cells moved by 50.3 um, setup
+# -32.8 ps). The pass was dropped; the buffers that repair drops over a tile need a placement of
+# their own before a tighter slew target can help.
 
 # The flow writes route.guide before this hook, so the guides are written again to match the
 # database (top run 13's route.guide lacked the new buffers' nets, and the congestion map
