@@ -247,6 +247,26 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers, DRC 0
      - 92,377 bounding box
      - ``top_12_links.rst``
+   * - tile 8, rebuilt
+     - rate_tile, POINTS 8
+     - sign-off (recorded)
+     - +1.4 (extracted)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - DRC 0
+     - 5,883 die, 57.7%
+     - ``top_14_clock_model.rst``
+   * - top 14
+     - katabatic, tile 8
+     - sign-off (recorded)
+     - -7.5 (extracted)
+     - -8.4
+     - -12.3 (shift FF)
+     - 0
+     - 0 router markers, DRC 0
+     - 92,377 bounding box
+     - ``top_14_clock_model.rst``
    * - tile ECO A
      - rate_tile, tile 8, 5 hold buffers
      - ECO detailed route (191 of 21,349 nets)

@@ -1,0 +1,112 @@
+Top runs 14 and 15: the clock wire model on M7, and the hold margin
+==================================================================
+
+Runs 14 and 15 were built from an empty build folder. The tile was built again first, from the
+same inputs as tile run 8; the top then ran on its views.
+
+Tile run 8, rebuilt
+-------------------
+
+``make handoff-tile`` at ``NUM_CORES=8`` took 36 minutes from synthesis to the four views.
+``signoff run signoff/rate_tile.toml --record`` (15 minutes at ``-j 4``) wrote the same 18
+figures to ``runs/signoff.csv`` as the recorded tile run 8. Every one of them was unchanged, so
+the rebuild repeats that run exactly. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rate_tile (not signed off): 26 passed; open: sdc; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+   OPEN  sdc   18 of 20 items passed
+         fail driver/func: clk, cs_cost[0], cs_cost[10] and 456 more: no set_driving_cell for both
+         edges, min and max
+         fail driver/shift: (the same)
+
+That is the third try of the ``tool:`` row in ``signoff/pending``, with the same two items.
+``make check-scan-shift-tile`` and ``make check-reset-x`` passed on the rebuilt tile.
+
+Run 14 (``a64bb9b`` to the tree, ``4058036`` from global route)
+---------------------------------------------------------------
+
+Two changes from run 13:
+
+- ``flow/katabatic/parasitics.tcl``: clock wires are modelled on M7 (12.5 ohm/um) rather than M5
+  (19.3 ohm/um). On run 12's routed database the hub's worst hold path read +16.6 ps with the M5
+  model, +1.9 ps with M6 and -5.5 ps with M7, against -11.0 ps extracted. The M5 model put the
+  gated branch that clocks the register copies 37 ps later than extraction at FF, so the flow's
+  hold repair left those paths alone.
+- ``flow/katabatic/post_grt_repair.tcl``: after the pass at a 20% margin, a second pass on the
+  3,593 nets into tile data inputs, at a 40% margin (48 ps at those pins), with every other net
+  held by dont_touch. The first try put ``set_max_transition`` on the tile pins instead, and
+  stopped at the hook: OpenSTA takes no pins there (``STA-0100 unsupported object type Pin``).
+
+``KATABATIC_THREADS=8``. Stage by stage:
+
+.. code-block:: text
+
+   placement                4 minutes to the detailed placement
+   after the tree           setup +5.1 ps (SS), hold +6.7 ps (FF), estimate; 20 delay buffers
+                            on tile clock pins and 21 at the register tree's root
+   global route             0 overflow after 12 extra iterations; 17.03% of resources used
+   flow's repairs           200 buffers on 187 nets for slew; setup -7.4 ps (u_tile[1]/rt_ready,
+                            1 endpoint); 142 hold buffers, hold +14.2 ps
+   hook, pass at 20%        260 buffers on 245 nets, 11 cells resized
+   hook, tile pass at 40%   590 buffers on 589 nets; legalization moved 738 cells off the
+                            tiles, 42.9 um on average
+   estimate after the hook  setup -32.6 ps (core_reset_q to u_tile[7]/cs_valid, behind a BUFx2
+                            that then drove 24.7 fF at 107.6 ps), hold +11.9 ps; 24 tile pins over
+                            80 ps, worst 164 ps
+   detailed route           0 markers, 32 minutes at 8 threads, 18.8 GB;
+                            552,249 um, 186,026 vias
+   final report             setup -10.5 ps, hold -14.9 ps (pt_offset[718] into u_tile[2]);
+                            21,051 top-level instances, utilization 53.6%
+
+A trial of a further round in the hook, on a copy of the build folder at 6 threads (repair at
+20% on every net and at 40% on the tile nets again after the legalization, then setup by sizing
+alone), ended as badly: 281 and 254 more buffers, the last legalization moved 492 cells by
+50.3 um on average, and the estimate read setup -32.8 ps and 19 tile pins over 80 ps (worst
+166 ps). The buffers that repair drops over a tile lose their purpose when they are moved to a
+channel half a tile away.
+
+Sign-off of run 14
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/katabatic.toml --record --out build/signoff/katabatic -j 8`` (about 25
+minutes; DRC 1,404 s):
+
+.. code-block:: text
+
+   SIGNOFF OPEN katabatic (not signed off): 27 passed; open: slack, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, record (written: setup -7.5 ps, hold -12.3 ps,
+   power 91.55 mW)
+   FAIL  setup/func/SS          -0.9 ps, core_reset_q to u_tile[7]/cs_valid (1 endpoint)
+   FAIL  output_setup/func/SS   -7.5 ps, u_tile[1]/rt_valid to rt_valid[1] (1 endpoint)
+   FAIL  hold/func/FF          -10.1 ps, pt_offset[718] to u_tile[2]/pt_offset[206] (170)
+   FAIL  hold/func/TT           -5.9 ps, the same path (38)
+   FAIL  hold/shift/FF         -12.3 ps, the same path (222)
+   FAIL  slew at SS             205 pins over, worst u_tile[7]/cs_valid 0.182 ns (limit 0.08);
+                                43 at TT and 16 at FF
+   PASS  clocks (13 of 13; core_clk port registers within 37.0 ps of the mean at SS), drc, lvs,
+         routing, ir (VDD 1.33%, VSS 1.23%), power (91.55 mW), crossings, constrained, faults
+
+Against run 13: the hub's hold paths pass (the worst register-to-register hold at FF is
++14.1 ps, ``u_reg_port.rdata_q[1]`` to ``rdata_q[2]``); the M7 model did what the probe said.
+Hold now misses on port-to-tile paths, all of the same form: a port buffer straight into a
+tile pin, whose hold requirement in the tile's view is 109.7 ps at FF. Their input budget counts
+from the mean arrival at the hub's registers, most of them behind clock gates, and the tile
+clock pins are on other branches. The estimate had read these paths at 15 ps or more, and the
+flow's own final report reads -14.9 ps after routing, so the clock arrivals that both sides of
+the path depend on move by about 25 ps from the global-route estimate to extraction. With the M5
+model the same error fell inside the hub instead (run 12: -11.0 ps there, these paths passing).
+
+Slew went the wrong way: 205 pins at SS against 110 in run 13. The tile pass put most of its
+buffers over the tiles, and the legalization moved them to a channel, so they drive wires that
+they were not sized for. The setup misses are on two such nets.
+
+The project's own checks on run 14 (its database copied aside, so that run 15 could start):
+
+.. code-block:: text
+
+   make check-targets          channels 10.26 um, SLVT 12.2% (tile), 17.2% (top's own cells),
+                               12.6% (flat), utilization 57.7%, bumps: all targets met
+   make check-scan-shift-top   35 chains, 27,939 flops, 1,776 shift cycles, 0 errors:
+                               SCAN_SHIFT_TOP PASS
