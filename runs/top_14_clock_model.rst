@@ -110,3 +110,16 @@ The project's own checks on run 14 (its database copied aside, so that run 15 co
                                12.6% (flat), utilization 57.7%, bumps: all targets met
    make check-scan-shift-top   35 chains, 27,939 flops, 1,776 shift cycles, 0 errors:
                                SCAN_SHIFT_TOP PASS
+   make instance-ir            worst VSS at u_tile[4] (west 5) 1.350% (limit 3.0%): PASS
+   make flat-timing            func SS setup -21.0 ps (TNS -191.5 ps; core_reset_q into
+                               u_tile[7]'s epoch store clock gate, rt_ready[2] into u_tile[2]'s
+                               queue clock gate), hold +18.9 ps; func FF hold -2.5 ps
+                               (pt_offset[1091] into u_tile[4]); shift FF hold -4.2 ps; shift SS
+                               passes: FAIL
+
+Flat timing and the hierarchical sign-off differ by more than 10 ps in both directions here,
+and the paths were not compared stage by stage. At FF flat timing reads the port-to-tile hold
+7.6 ps better than sign-off (-2.5 against -10.1 ps); the tile's view gives each pin one hold
+requirement, which would account for it. At SS it reads setup 20 ps worse on the two nets whose
+relocated buffers drive long wires (cs_valid at 0.182 ns and rt_ready[2] at about 0.10 ns at the
+tile pin), where the tile's clock gates see a slew beyond the 80 ps that its views assume.
