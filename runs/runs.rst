@@ -267,6 +267,16 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers, DRC 0
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 15
+     - katabatic, tile 8, hold margin 30 ps
+     - global route (stopped in detailed route)
+     - -297.9 (estimate, stage report)
+     - -1,310.8
+     - +20.9 (estimate)
+     - 0
+     - -
+     - 92,377 bounding box
+     - ``top_14_clock_model.rst``
    * - tile ECO A
      - rate_tile, tile 8, 5 hold buffers
      - ECO detailed route (191 of 21,349 nets)

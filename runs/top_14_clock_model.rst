@@ -123,3 +123,37 @@ and the paths were not compared stage by stage. At FF flat timing reads the port
 requirement, which would account for it. At SS it reads setup 20 ps worse on the two nets whose
 relocated buffers drive long wires (cs_valid at 0.182 ns and rt_ready[2] at about 0.10 ns at the
 tile pin), where the tile's clock gates see a slew beyond the 80 ps that its views assume.
+
+Run 15 (``bd02f42``), stopped at detailed route
+-----------------------------------------------
+
+Two changes from run 14, from the tree on (``KATABATIC_THREADS=6``, beside run 14's sign-off):
+
+- ``HOLD_SLACK_MARGIN`` 30 ps in place of 15 (``flow/katabatic/backend.mk``), to cover the 25 ps
+  by which the port-to-tile paths moved from the estimate to extraction.
+- The tile pass of the slew repair at global route dropped; the hook is run 13's again.
+
+.. code-block:: text
+
+   after the tree           setup +5.1 ps, hold +17.3 ps (estimate); the tree's hold repair
+                            found 2,884 endpoints inside the margin (run 14: 1,296)
+   flow's repairs           499 slew violations (run 14: 190), 407 buffers on 496 nets; setup
+                            repaired to +1.1 ps and hold to +30.0 ps; the incremental route
+                            after them took 458 s
+   stage report             setup -297.9 ps: pt_offset[479] into u_tile[1], through a hold
+                            cell (HB4xp67, hold8416) between the port and its port buffer
+                            (input2441), driving 38.8 fF at 0.92 ns slew
+   hook, pass at 20%        616 slew violations, 370 buffers on 335 nets; setup -275.5 ps,
+                            hold +16.6 ps
+
+The port buffer of pt_offset[479] is one of those that ``link_buffers.tcl`` moves under east 2:
+it sits 63 um south of its port on the notch edge, and the hold cell went half way between.
+With a 30 ps margin the hold repair puts delay on such port nets, where one weak cell drives the
+whole wire. The run was stopped in its first detailed-route pass. The margin went back to
+15 ps; a larger one needs those port nets kept free of hold cells first.
+
+Run 16 (``bd02f42`` with the margin at 15 ps again)
+---------------------------------------------------
+
+Run 14's clock wire model and hold margin, with run 13's slew repair at global route (one pass
+at a 20% margin): the combination of the two runs' better halves, at ``KATABATIC_THREADS=8``.

@@ -10,13 +10,15 @@ export POST_CTS_TCL = $(KATABATIC_FLOW)/clock.tcl
 export KATABATIC_MODE_SDC = $(KATABATIC_ROOT)/constraints/katabatic_func.sdc
 
 # Timing repair
-# Hold is repaired to 30 ps at the fast corner, to cover the step from the global-route
-# estimate to extracted parasitics. With 15 ps, top run 14 (clock wires modelled on M7) met
-# hold inside the hub but missed it by up to 10.1 ps at FF (12.3 ps in shift) on 170 port-to-tile
-# paths, which the estimate had read at 15 ps or more: the clock arrivals at the tile pins and
-# at the register that the port budgets count from move by about 25 ps from the estimate to
-# extraction. Run 12 (M5 model) missed by 11.0 ps inside the hub for the same reason.
-export HOLD_SLACK_MARGIN = 30
+# Hold is repaired to 15 ps at the fast corner. Top run 14 (clock wires modelled on M7) met
+# hold inside the hub with it but missed by up to 10.1 ps at FF (12.3 ps in shift) on 170
+# port-to-tile paths that the estimate had read at 15 ps or more. Run 15 repaired to 30 ps and
+# was stopped at detailed route: the tree's hold repair found 2,884 endpoints inside the margin
+# (1,296 at 15 ps), and at global route hold cells went onto port nets ahead of port buffers
+# that sit 60 um or more from their ports, where an HB4xp67 then drove 38.8 fF at 0.92 ns, and
+# setup read -297.9 ps (runs/top_14_clock_model.rst). A larger margin needs those port nets
+# kept free of hold cells first.
+export HOLD_SLACK_MARGIN = 15
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(KATABATIC_FLOW)/global_route.tcl
