@@ -277,6 +277,16 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 16
+     - katabatic, tile 8
+     - sign-off slack, electrical and clocks (not recorded)
+     - -14.2 (extracted)
+     - -14.2
+     - -18.4 (shift FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_14_clock_model.rst``
    * - tile ECO A
      - rate_tile, tile 8, 5 hold buffers
      - ECO detailed route (191 of 21,349 nets)

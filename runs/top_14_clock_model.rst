@@ -152,8 +152,43 @@ With a 30 ps margin the hold repair puts delay on such port nets, where one weak
 whole wire. The run was stopped in its first detailed-route pass. The margin went back to
 15 ps; a larger one needs those port nets kept free of hold cells first.
 
-Run 16 (``bd02f42`` with the margin at 15 ps again)
----------------------------------------------------
+Run 16 (``d91d331``)
+-------------------
 
 Run 14's clock wire model and hold margin, with run 13's slew repair at global route (one pass
 at a 20% margin): the combination of the two runs' better halves, at ``KATABATIC_THREADS=8``.
+
+.. code-block:: text
+
+   after the tree           setup +5.1 ps, hold +6.7 ps (estimate): as run 14
+   flow's repairs           as run 14: 200 buffers for slew, setup -7.4 ps, 142 hold buffers,
+                            hold +14.2 ps
+   hook, pass at 20%        260 buffers on 245 nets; legalization moved 192 cells off the
+                            tiles, 34.4 um on average; estimate after it: setup -27.4 ps, hold
+                            +13.6 ps, 11 tile pins over 80 ps (worst u_tile[7]/cs_valid 147 ps)
+   global route             0 overflow after 12 extra iterations
+   detailed route           markers after each pass: 3,260, 774, 659, 162, 85, 15, 9, 9, 0;
+                            32 minutes at 8 threads, 18.6 GB; 550,614 um, 181,868 vias
+   final report             setup -17.1 ps, hold -21.0 ps; 20,461 top-level instances,
+                            utilization 53.5%
+
+Run 16 was judged with ``signoff run signoff/katabatic.toml --only slack,electrical,clocks
+--out build/signoff/katabatic_r16_quick -j 8``, which is no sign-off and was not recorded:
+
+.. code-block:: text
+
+   FAIL  output_setup/func/SS  -14.2 ps, u_tile[1]/rt_valid to rt_valid[1]; the tile pin drives
+                               36.2 fF at 0.234 ns with no buffer near it
+   FAIL  hold/func/FF          -16.4 ps, pt_offset[1144] to u_tile[4]/pt_offset[120] (293
+                               endpoints); -12.0 ps at TT (156), -7.3 ps at SS (32)
+   FAIL  hold/shift/FF         -18.4 ps (329 endpoints); -3.5 ps at TT (15)
+   FAIL  slew at SS            103 pins over (run 14: 205), worst u_tile[7]/cs_valid 0.161 ns;
+                               13 at TT and 10 at FF
+   PASS  clocks                13 of 13; setup between registers met at every corner
+
+Against run 14 it halves the slew misses and loses on setup and hold, so run 14 stays the
+recorded sign-off and the one handed off. Neither run closes; the three misses have one root:
+the repairs at global route place cells by an estimate, over the tiles or on the long port
+nets, and legalization then moves them tens of microns off, where the next stage reads slower
+wires than the repair sized them for. The next attempt should place the tile-input and port-net
+repeaters in the channels before the repair sizes them, rather than after.
