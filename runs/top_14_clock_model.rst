@@ -186,6 +186,9 @@ Run 16 was judged with ``signoff run signoff/katabatic.toml --only slack,electri
                                13 at TT and 10 at FF
    PASS  clocks                13 of 13; setup between registers met at every corner
 
+``make flat-timing TOP_SIGNOFF=build/signoff/katabatic_r16_quick`` on the same extraction: func
+SS setup -26.1 ps, func FF hold -5.6 ps, shift FF hold -7.3 ps; shift SS passes: FAIL.
+
 Against run 14 it halves the slew misses and loses on setup and hold, so run 14 stays the
 recorded sign-off and the one handed off. Neither run closes; the three misses have one root:
 the repairs at global route place cells by an estimate, over the tiles or on the long port
