@@ -17,3 +17,68 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # Buffers that repair puts over a tile go to the tile side that serves their nets before
 # each legalization of the stage.
 source $::env(KATABATIC_FLOW)/off_tiles.tcl
+
+# Sign-off of top run 16 read 103 pins over their slew limit at SS, all but two of them tile data
+# inputs, and every one driven by a single buffer 58 to 97 um away: 52 BUFx3, 32 BUFx4f, 11 BUFx2
+# and 6 BUFx6f, most of them the wire buffers of the placement-stage repair in the channel north
+# of the tile, which the estimate after the repairs at global route had read inside the margin
+# (58 pins at u_tile[5] behind BUFx3 cells 68 um from their pins read about 105 ps against 80).
+# Those drivers are sized up in place, which moves no cell off its channel: a buffer that drives
+# a tile input over 50 um or more becomes a BUFx12f, over 30 um a BUFx6f, in its own threshold
+# voltage. Hold cells keep their size. This comes before global route, so that the flow's
+# repairs that follow (hold among them) see the new sizes.
+proc ::katabatic_upsize_tile_drivers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rate_tile"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set sized [dict create BUFx6f 0 BUFx12f 0]
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUFx(2|3|4|4f|5f|6f)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x0 y0
+    set reach 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set reach [expr {max($reach, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+    }
+    if {$reach >= 50} {
+      set target BUFx12f
+    } elseif {$reach >= 30 && $size ne "6f"} {
+      set target BUFx6f
+    } else {
+      continue
+    }
+    if {[catch {replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${target}_ASAP7_75t_$vt] 0]} message]} {
+      error "post-route repair: [$inst getName] not sized up: $message"
+    }
+    dict incr sized $target
+  }
+  puts "post-route repair: drivers of [dict size $nets] tile input nets sized up:\
+    [dict get $sized BUFx6f] to BUFx6f, [dict get $sized BUFx12f] to BUFx12f"
+}
+::katabatic_upsize_tile_drivers
