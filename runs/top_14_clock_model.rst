@@ -195,3 +195,25 @@ the repairs at global route place cells by an estimate, over the tiles or on the
 nets, and legalization then moves them tens of microns off, where the next stage reads slower
 wires than the repair sized them for. The next attempt should place the tile-input and port-net
 repeaters in the channels before the repair sizes them, rather than after.
+
+Run 17 (``0bae88b``)
+--------------------
+
+A probe of run 16's database placed every one of its 103 slew misses at SS behind a single
+buffer 58 to 97 um from the tile pin: 52 BUFx3, 32 BUFx4f, 11 BUFx2, 6 BUFx6f and 2 hold cells,
+most of them the placement stage's wire buffers in the channel north of the tile (58 pins at
+``u_tile[5]``, behind BUFx3 cells 68 um away). Run 17 is run 16 with those drivers sized up in
+place before global route (``flow/katabatic/global_route.tcl``): a buffer that drives a tile data
+input over 50 um or more becomes a BUFx12f, over 30 um a BUFx6f, in its own threshold voltage;
+no cell moves off its channel. ``KATABATIC_THREADS=8``.
+
+.. code-block:: text
+
+   sizing                   of 3,593 tile input nets, 120 drivers to BUFx6f, 882 to BUFx12f
+   flow's repairs           73 slew violations (run 16: 190), 94 buffers on 69 nets; 331 hold
+                            endpoints (run 16: 142), repaired in 22 minutes to the end of the
+                            list; setup -11.2 ps, hold +5.6 ps at the stage report
+   global route             0 overflow after 16 extra iterations
+   hook, pass at 20%        128 slew violations, 160 buffers on 123 nets; estimate after it:
+                            setup -11.3 ps (run 16: -27.4 ps), hold +5.6 ps, 4 tile pins over
+                            80 ps (run 16: 11), worst 99 ps
