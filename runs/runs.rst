@@ -277,6 +277,16 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 17
+     - katabatic, tile 8, tile-input drivers sized up
+     - sign-off slack, electrical and clocks (not recorded)
+     - -23.4 (extracted)
+     - -23.4
+     - -20.2 (shift FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_14_clock_model.rst``
    * - top 16
      - katabatic, tile 8
      - sign-off slack, electrical and clocks (not recorded)

@@ -217,3 +217,28 @@ no cell moves off its channel. ``KATABATIC_THREADS=8``.
    hook, pass at 20%        128 slew violations, 160 buffers on 123 nets; estimate after it:
                             setup -11.3 ps (run 16: -27.4 ps), hold +5.6 ps, 4 tile pins over
                             80 ps (run 16: 11), worst 99 ps
+   detailed route           markers after each pass: 3,565, 1,027, 636, 77, 37, 16, 4, 4, 0;
+                            31 minutes at 8 threads, 18.5 GB; 557,085 um, 188,619 vias
+   final report             setup -26.0 ps, hold -22.0 ps; 20,446 top-level instances,
+                            utilization 53.7%
+
+Judged like run 16 (``--only slack,electrical,clocks --out build/signoff/katabatic_r17_quick``,
+no sign-off, not recorded):
+
+.. code-block:: text
+
+   FAIL  slew at SS            30 pins over (run 16: 103, run 14: 205), worst
+                               u_tile[5]/pt_offset[10] 0.101 ns; 15 at TT and 12 at FF
+   FAIL  output_setup/func/SS  -23.4 ps, u_tile[1]/rt_valid to rt_valid[1] (run 16: -14.2 ps)
+   FAIL  hold/func/FF          -18.1 ps, pt_header[178] to u_tile[1]/pt_header[68] (177
+                               endpoints); -11.8 ps at TT (54), -4.0 ps at SS (18)
+   FAIL  hold/shift/FF         -20.2 ps (232 endpoints); -5.3 ps at TT (7)
+   PASS  clocks                13 of 13; setup between registers met at every corner
+
+Sizing the tile-input drivers in place cut the slew misses to 30, with the worst 21 ps over.
+The sized-up drivers also sped the port-to-tile paths: the flow's hold repair then had 331
+endpoints to mend (run 16: 142), ended 9.4 ps short of its 15 ps margin, and sign-off reads hold
+a little worse than run 16's. The one setup miss is a tile output (``rt_valid`` of
+``u_tile[1]``) that drives 36 fF to its port buffer with nothing between; the tile views give
+outputs no capacitance limit, so no repair sees it. Next: an output capacitance limit in the tile
+views, and hold cells kept off the long port nets so that the hold margin can rise to 30 ps.
