@@ -60,3 +60,4 @@ write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design \
 
 source [file join [file dirname [info script]] pin_limits.tcl]
 limit_input_transition $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition clk
+limit_output_capacitance $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition

@@ -68,7 +68,7 @@ ifeq ($(KATABATIC_TILE_READY),yes)
 else
 	@test -n "$(KATABATIC_TILE_ODB)" || { echo "views-tile: no tile database under $(KATABATIC_TILE_BASE)"; exit 1; }
 	@$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/views $(KATABATIC_TILE_ODB) $(KATABATIC_TILE_BASE)/scan_chains.txt \
-	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(KATABATIC_FLOW)/routing_abstract.tcl -- \
+	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(CURDIR)/flow/common/pin_limits.tcl $(KATABATIC_FLOW)/routing_abstract.tcl -- \
 	    bash -c 'set -e; mkdir -p $(KATABATIC_VIEWS); \
 	        echo "tile views: written from $(KATABATIC_TILE_ODB), the tile has no hand-off views yet" | tee $(KATABATIC_BUILD)/views.log; \
 	        cp $(KATABATIC_TILE_BASE)/scan_chains.txt $(KATABATIC_VIEWS)/rate_tile_scan_chains.txt; \

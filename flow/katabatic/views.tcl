@@ -82,3 +82,4 @@ write_timing_model -library_name rate_tile_$view -cell_name rate_tile $views_dir
 
 source $::env(KATABATIC_ROOT)/flow/common/pin_limits.tcl
 limit_input_transition $views_dir/rate_tile_$view.lib $tile_input_transition clk
+limit_output_capacitance $views_dir/rate_tile_$view.lib $tile_input_transition

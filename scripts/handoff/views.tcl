@@ -266,4 +266,11 @@ set text [string map [list $line $map] $text]
 set file [open $out/$name.lib w]
 puts -nonewline $file $text
 close $file
+# The tile's view carries the pin limits of the view that the top was built and signed off
+# with: its inputs' transition and its outputs' load.
+if {[info exists tile_input_transition]} {
+  source [file join $::env(ROOT) flow common pin_limits.tcl]
+  limit_input_transition $out/$name.lib $tile_input_transition clk
+  limit_output_capacitance $out/$name.lib $tile_input_transition
+}
 puts "timing model: $out/$name.lib"
