@@ -16,10 +16,6 @@ if {[info exists ::env(ECO_SPEF)]} {
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
-# Port budgets count from the built tree's mean arrival, as after the tree stage
-set ::clock_tree_built 1
-source $::env(ECO_MODE_SDC)
-set_propagated_clock [all_clocks]
 
 # Extracted parasitics
 # The SPEF is read for each corner. Read once, the fast corner keeps the slow one's wires.
@@ -43,6 +39,12 @@ proc report_slack {when} {
 }
 
 read_extraction $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_eco_before.spef
+
+# Port budgets count from the built tree's mean arrival, read on the extracted wires as
+# sign-off reads them. They stay as read here through the edits.
+set ::clock_tree_built 1
+source $::env(ECO_MODE_SDC)
+set_propagated_clock [all_clocks]
 set slack_before [report_slack before]
 
 # Fillers
@@ -132,32 +134,69 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   repair_design -verbose
 
   # Hold
-  # Each endpoint short of the margin gets a buffer at its own pin, where the setup slack
-  # allows. repair_timing -hold times its new nets on wire-load models here (EST-0027) and
-  # made the worst endpoint worse on the top, so the buffers are placed one by one.
-  set hold_margin 5e-12
+  # Each endpoint short of the margin (ECO_HOLD_MARGIN_PS, 5 ps unless set) gets buffers at its
+  # own pin, one at a time until the margin is met, while the setup slack allows. repair_timing
+  # -hold times its new nets on wire-load models here (EST-0027) and made the worst endpoint
+  # worse on the top, so the buffers are placed one by one.
+  set hold_margin_ps 5
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN_PS]} {
+    set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
+  }
+  set hold_margin [expr {$hold_margin_ps * 1e-12}]
+  set hold_buffer BUFx2_ASAP7_75t_R
+  set hold_limit 4
   set hold_buffers 0
   set dbu [$block getDbUnitsPerMicron]
   # Path objects do not outlive a change to the netlist, so the endpoints are read out first.
   # The margin is in seconds, as slacks are, and -slack_max takes the library's unit (ps).
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max [sta::time_sta_ui $hold_margin]] {
-    lappend endpoints [get_full_name [$path pin]] [$path slack]
+  set needs {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max [sta::time_sta_ui $hold_margin]] {
+    dict set needs [get_full_name [$path pin]] [expr {$hold_margin - [$path slack]}]
   }
-  foreach {name slack} $endpoints {
-    set pin [get_pins $name]
-    set need [expr {$hold_margin - $slack}]
-    set setup [find_timing_paths -path_delay max -to $pin -group_path_count 1]
-    set setup_slack [expr {[llength $setup] ? [[lindex $setup 0] slack] : 1.0}]
-    if {$setup_slack < $need + 20e-12} {
-      puts "eco: $name hold [format %.1f [expr {$slack * 1e12}]] ps left, setup slack [format %.1f [expr {$setup_slack * 1e12}]] ps"
+  puts "eco: [dict size $needs] hold endpoints within [format %.1f [expr {$hold_margin * 1e12}]] ps"
+  proc hold_slack {pin} {
+    set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    return [expr {[llength $paths] ? [[lindex $paths 0] slack] : 1.0}]
+  }
+  proc setup_slack {pin} {
+    set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    return [expr {[llength $paths] ? [[lindex $paths 0] slack] : 1.0}]
+  }
+  set short {}
+  dict for {name need} $needs {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend short $name
+      puts "eco: $name is a port, left to the flow"
       continue
     }
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold_$hold_buffers \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    incr hold_buffers
+    set start [hold_slack $pin]
+    if {$start >= 1.0} {
+      lappend short $name
+      puts "eco: $name has no hold path in this mode, so a buffer's gain cannot be read"
+      continue
+    }
+    set gained 0.0
+    set placed 0
+    while {$gained < $need && $placed < $hold_limit} {
+      set setup [setup_slack $pin]
+      if {$setup < $need - $gained + 20e-12} {
+        break
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name eco_hold_$hold_buffers \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      incr hold_buffers
+      incr placed
+      set gained [expr {[hold_slack $pin] - $start}]
+    }
+    if {$gained < $need} {
+      lappend short $name
+      puts "eco: $name hold [format %.1f [expr {($hold_margin - $need + $gained) * 1e12}]] ps after $placed buffers,\
+        setup slack [format %.1f [expr {[setup_slack $pin] * 1e12}]] ps"
+    }
   }
+  puts "eco: [llength $short] hold endpoints left short of the margin"
   puts "eco: $hold_buffers hold buffers"
 
   # Setup by Vt swaps and sizing only. Cloning and buffer removal build trees from the guides

@@ -134,7 +134,7 @@ KATABATIC_ECO_EDITS ?= $(KATABATIC_FLOW)/eco_notch.tcl
 
 eco-top: route-top
 	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl \
-	    $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl -- \
+	    $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl $(CURDIR)/constraints/katabatic_func.sdc -- \
 	    $(KATABATIC_ORFS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_EDITS=$(KATABATIC_ECO_EDITS)
 	@grep -A1 -E '^ECO (before|after)|^(worst slack|tns) ' $(KATABATIC_LOGS)/5_2_eco.log
 
