@@ -82,11 +82,3 @@ proc ::katabatic_upsize_tile_drivers {} {
     [dict get $sized BUFx6f] to BUFx6f, [dict get $sized BUFx12f] to BUFx12f"
 }
 ::katabatic_upsize_tile_drivers
-
-# Congestion iterations
-# With the tile views' output capacitance limits, placement repair buffered 863 more nets, and
-# top run 18's global route ended its 30 congestion iterations with 2 gcells over by one track,
-# by the east edge of the west tile column (x 109 um, y 331 to 346 um) and across the channel
-# at y 217 um. The overflow had fallen at every report: 327, 131, 23, 17, 9 and 3 at
-# iterations 5 to 30. The router gets 60 iterations.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"

@@ -18,6 +18,8 @@ KATABATIC_TILE_ODB  ?= $(firstword $(wildcard $(addprefix $(KATABATIC_TILE_BASE)
 KATABATIC_TILE_SDC  ?= $(CURDIR)/constraints/rate_tile_func.sdc
 KATABATIC_TILE_SDCS := $(KATABATIC_TILE_SDC) $(wildcard $(CURDIR)/constraints/rate_tile_common.sdc)
 KATABATIC_VIEWS     := $(KATABATIC_BUILD)/views
+# The views with the outputs' capacitance limits, which only the routed ECO reads (split_views.sh)
+KATABATIC_ECO_VIEWS := $(KATABATIC_BUILD)/views_limits
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS, so the list goes on the command line.
 KATABATIC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -60,15 +62,17 @@ synth-top:
 views-tile:
 ifeq ($(KATABATIC_TILE_READY),yes)
 	@$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/views $(KATABATIC_TILE_HANDOFF) $(KATABATIC_TILE_BUILD)/views/rate_tile_scan_chains.txt \
-	    $(KATABATIC_FLOW)/routing_abstract.tcl -- \
+	    $(KATABATIC_FLOW)/routing_abstract.tcl $(KATABATIC_FLOW)/split_views.sh -- \
 	    bash -c 'set -e; mkdir -p $(KATABATIC_VIEWS); \
 	        cp $(KATABATIC_TILE_HANDOFF) $(KATABATIC_TILE_BUILD)/views/rate_tile_scan_chains.txt $(KATABATIC_VIEWS)/; \
 	        tclsh $(KATABATIC_FLOW)/routing_abstract.tcl $(KATABATIC_VIEWS)/rate_tile.lef $(KATABATIC_VIEWS)/rate_tile.lef; \
+	        $(KATABATIC_FLOW)/split_views.sh $(KATABATIC_VIEWS) $(KATABATIC_ECO_VIEWS); \
 	        echo "tile views: hand-off views of $(KATABATIC_TILE_BASE)/6_final.odb" | tee $(KATABATIC_BUILD)/views.log'
 else
 	@test -n "$(KATABATIC_TILE_ODB)" || { echo "views-tile: no tile database under $(KATABATIC_TILE_BASE)"; exit 1; }
 	@$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/views $(KATABATIC_TILE_ODB) $(KATABATIC_TILE_BASE)/scan_chains.txt \
-	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(CURDIR)/flow/common/pin_limits.tcl $(KATABATIC_FLOW)/routing_abstract.tcl -- \
+	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(CURDIR)/flow/common/pin_limits.tcl $(KATABATIC_FLOW)/routing_abstract.tcl \
+	    $(KATABATIC_FLOW)/split_views.sh -- \
 	    bash -c 'set -e; mkdir -p $(KATABATIC_VIEWS); \
 	        echo "tile views: written from $(KATABATIC_TILE_ODB), the tile has no hand-off views yet" | tee $(KATABATIC_BUILD)/views.log; \
 	        cp $(KATABATIC_TILE_BASE)/scan_chains.txt $(KATABATIC_VIEWS)/rate_tile_scan_chains.txt; \
@@ -76,7 +80,8 @@ else
 	        tclsh $(KATABATIC_FLOW)/routing_abstract.tcl $(KATABATIC_VIEWS)/rate_tile.lef $(KATABATIC_VIEWS)/rate_tile.lef; \
 	        $(call katabatic_view,slow,$(call katabatic_libs,WC)); \
 	        $(call katabatic_view,fast,$(call katabatic_libs,BC)); \
-	        $(call katabatic_view,typical,$(call katabatic_libs,TC))'
+	        $(call katabatic_view,typical,$(call katabatic_libs,TC)); \
+	        $(KATABATIC_FLOW)/split_views.sh $(KATABATIC_VIEWS) $(KATABATIC_ECO_VIEWS)'
 endif
 
 floorplan-top: synth-top views-tile
@@ -129,18 +134,23 @@ route-top: global-route-top
 	@grep -E '"detailedroute__route__(drc_errors|wirelength|vias)"' $(KATABATIC_LOGS)/5_2_route.json
 
 # Timing ECO on the routed database (eco.tcl): it writes 5_2_route.odb again from 5_2_route_drt.odb.
-# KATABATIC_ECO_EDITS names the edit file; empty, the stage repairs timing.
-KATABATIC_ECO_EDITS ?= $(KATABATIC_FLOW)/eco_notch.tcl
+# KATABATIC_ECO_EDITS names an edit file, such as eco_notch.tcl (the notch's track band on a
+# database routed without it); empty, as in the flow, the stage repairs timing: slew and
+# capacitance, hold buffers at the endpoints' pins (eco.tcl) and setup by sizing.
+KATABATIC_ECO_EDITS ?=
 
 eco-top: route-top
-	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl \
+	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl \
 	    $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl $(CURDIR)/constraints/katabatic_func.sdc -- \
-	    $(KATABATIC_ORFS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_EDITS=$(KATABATIC_ECO_EDITS)
+	    $(KATABATIC_ORFS) KATABATIC_VIEWS=$(KATABATIC_ECO_VIEWS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	        ECO_EDITS=$(KATABATIC_ECO_EDITS)
 	@grep -A1 -E '^ECO (before|after)|^(worst slack|tns) ' $(KATABATIC_LOGS)/5_2_eco.log
 
 # Fill, the final report with extracted parasitics, and the GDS with the tiles merged in
-# The ECO is not yet part of the path to GDS: KATABATIC_ECO = 1 puts it in.
-KATABATIC_ECO ?= 0
+# The timing ECO is part of the path to GDS since top run 19: it repairs hold on the extracted
+# wires, which the global-route estimate misread by up to 25 ps on the port-to-tile paths.
+# KATABATIC_ECO = 0 takes the router's database to GDS as it is.
+KATABATIC_ECO ?= 1
 KATABATIC_FINAL_FROM := $(if $(filter 1,$(KATABATIC_ECO)),eco,route)
 
 final-top: $(KATABATIC_FINAL_FROM)-top
