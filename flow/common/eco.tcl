@@ -131,7 +131,6 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   source $::env(ECO_EDITS)
 } else {
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_design -verbose
 
   # Hold
   # Each endpoint short of the margin (ECO_HOLD_MARGIN_PS, 5 ps unless set) gets buffers at its
@@ -154,6 +153,15 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     dict set needs [get_full_name [$path pin]] [expr {$hold_margin - [$path slack]}]
   }
   puts "eco: [dict size $needs] hold endpoints within [format %.1f [expr {$hold_margin * 1e12}]] ps"
+
+  # Slew and capacitance
+  # The edits are timed on placement estimates from here on. With the extracted wires alone, a
+  # new net has no parasitics, and repair_design on the top (run 17's database) chained BUFx2
+  # wire buffers that it read as driving nothing: one drove 45 fF at 0.30 ns after routing, and
+  # setup fell from -25.5 to -81.0 ps. The hold endpoints and their needs above stay as the
+  # extraction read them; the buffers' gains below are read on the estimates.
+  estimate_parasitics -placement
+  repair_design -verbose
   proc hold_slack {pin} {
     set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
     return [expr {[llength $paths] ? [[lindex $paths 0] slack] : 1.0}]
@@ -170,8 +178,8 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
       puts "eco: $name is a port, left to the flow"
       continue
     }
-    set start [hold_slack $pin]
-    if {$start >= 1.0} {
+    set hold_start [hold_slack $pin]
+    if {$hold_start >= 1.0} {
       lappend short $name
       puts "eco: $name has no hold path in this mode, so a buffer's gain cannot be read"
       continue
@@ -188,7 +196,7 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
       incr hold_buffers
       incr placed
-      set gained [expr {[hold_slack $pin] - $start}]
+      set gained [expr {[hold_slack $pin] - $hold_start}]
     }
     if {$gained < $need} {
       lappend short $name
