@@ -277,6 +277,36 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 19
+     - katabatic, tile 8, run 17 routed, then the timing ECO
+     - sign-off slack, electrical and clocks (not recorded)
+     - -143.1 (extracted)
+     - -1,306
+     - +1.8
+     - 0
+     - 14 router markers
+     - 92,377 bounding box
+     - ``top_18_eco.rst``
+   * - ECO trial
+     - katabatic, run 17 routed, first version of the ECO
+     - ECO detailed route
+     - -81.0 (stage's own extraction)
+     - -273.6
+     - -1.5
+     - -
+     - 8 router markers
+     - -
+     - ``top_18_eco.rst``
+   * - top 18
+     - katabatic, tile 8, tile outputs limited from placement
+     - global route, incremental route after repair (stopped)
+     - -
+     - -
+     - +7.0 (tree)
+     - 0 after 42 iterations
+     - -
+     - 92,377 bounding box
+     - ``top_18_eco.rst``
    * - top 17
      - katabatic, tile 8, tile-input drivers sized up
      - sign-off slack, electrical and clocks (not recorded)

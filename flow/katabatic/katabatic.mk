@@ -147,10 +147,13 @@ eco-top: route-top
 	@grep -A1 -E '^ECO (before|after)|^(worst slack|tns) ' $(KATABATIC_LOGS)/5_2_eco.log
 
 # Fill, the final report with extracted parasitics, and the GDS with the tiles merged in
-# The timing ECO is part of the path to GDS since top run 19: it repairs hold on the extracted
-# wires, which the global-route estimate misread by up to 25 ps on the port-to-tile paths.
-# KATABATIC_ECO = 0 takes the router's database to GDS as it is.
-KATABATIC_ECO ?= 1
+# The timing ECO repairs hold on the extracted wires, which the global-route estimate misread by
+# up to 25 ps on the port-to-tile paths, and buffers the tile outputs over their capacitance
+# limits. On top run 19 it met hold (+4.1 ps on its own extraction) but setup fell to -143.1 ps:
+# the tile outputs' long nets to their port buffers, routed again, read up to 336 ps of wire
+# (runs/top_18_eco.rst). It is therefore not yet on the default path to GDS: KATABATIC_ECO = 1
+# puts it in.
+KATABATIC_ECO ?= 0
 KATABATIC_FINAL_FROM := $(if $(filter 1,$(KATABATIC_ECO)),eco,route)
 
 final-top: $(KATABATIC_FINAL_FROM)-top
