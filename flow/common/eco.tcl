@@ -14,7 +14,24 @@ if {[info exists ::env(ECO_SPEF)]} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+
+# Rounds
+# ECO_INPUT names the database that a round reads, ECO_OUTPUT the one that it writes and
+# ECO_STEM the prefix of its reports and parasitics. Unset, one round reads the router's
+# database and writes 5_2_route.odb.
+foreach {name default} {ECO_INPUT 5_2_route_drt.odb ECO_OUTPUT 5_2_route.odb ECO_STEM 5_2_eco} {
+  if {![env_var_exists_and_non_empty $name]} {
+    set ::env($name) $default
+  }
+}
+set eco_stem $::env(ECO_STEM)
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+
+# Elapsed time at each step, in the log
+set eco_clock [clock seconds]
+proc eco_mark {step} {
+  puts "eco: [expr {[clock seconds] - $::eco_clock}] s, $step"
+}
 
 
 # Extracted parasitics
@@ -38,7 +55,8 @@ proc report_slack {when} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd max]]
 }
 
-read_extraction $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_eco_before.spef
+read_extraction $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/${eco_stem}_before.spef
+eco_mark "extraction read"
 
 # Port budgets count from the built tree's mean arrival, read on the extracted wires as
 # sign-off reads them. They stay as read here through the edits.
@@ -74,7 +92,8 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# A checksum of the wire's encoding and of the guides stands for each net, to keep memory down.
+# A checksum of the wire's encoding stands for each net, to keep memory down. The guides are kept
+# in full, since they are put back after the edits' global route.
 proc wire_sum {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -87,28 +106,49 @@ proc wire_sum {net} {
   return [zlib crc32 $data]
 }
 
-proc guide_sum {net} {
-  set boxes {}
+proc net_guides {net} {
+  set guides {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  return [zlib crc32 $boxes]
+  return $guides
 }
 
 set cells {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [cell_state $inst]
 }
+# Each pin's centre, in database units, for the guide patches after the edits
+proc pin_point {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [pin_point $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [pin_point $bterm]
+  }
+  return $points
+}
+
 set pins {}
+set points {}
 set wires {}
 set guides {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   dict set pins $name [net_pins $net]
+  dict set points $name [net_points $net]
   dict set wires $name [wire_sum $net]
-  dict set guides $name [guide_sum $net]
+  dict set guides $name [net_guides $net]
 }
 
 # Wire copies
@@ -121,6 +161,10 @@ foreach net [$block getNets] {
   $copy append [$net getWire]
   dict set held [$net getName] $copy
 }
+
+# Connectivity before the edits, against which the edits are checked
+source [file join [file dirname [info script]] connections.tcl]
+set faults_before [connection_faults $block]
 
 # Edits
 # A file of edits is sourced if ECO_EDITS names one, and the timing repair below runs if not.
@@ -154,14 +198,168 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   }
   puts "eco: [dict size $needs] hold endpoints within [format %.1f [expr {$hold_margin * 1e12}]] ps"
 
-  # Slew and capacitance
-  # The edits are timed on placement estimates from here on. With the extracted wires alone, a
-  # new net has no parasitics, and repair_design on the top (run 17's database) chained BUFx2
-  # wire buffers that it read as driving nothing: one drove 45 fF at 0.30 ns after routing, and
-  # setup fell from -25.5 to -81.0 ps. The hold endpoints and their needs above stay as the
+  # Pins over their limits
+  # Each pin over its capacitance or slew limit, as the extraction reads it, gets one buffer of
+  # its own, sized on the extracted load. repair_design is not run: on run 17's database it
+  # chained wire buffers along the tile outputs' long nets, sized for placement estimates, and
+  # those nets, routed again on M2 to M4 where run 17 had them on M6 and M7, read up to 336 ps
+  # of wire (run 19, u_tile[1]/rt_rate[12]: 143 um on M6 and M7 before, 320 um on M2 to M5 after).
+  proc limit_violators {check file} {
+    report_check_types $check -violators > $file
+    set rows {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^\s*$} $line] || [regexp {^max (capacitance|slew)$} $line]
+          || [regexp {^Pin\s+Limit\s+(Cap|Slew)\s+Slack$} $line] || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+        close $stream
+        error "eco: unparsed line in $file: $line"
+      }
+      lappend rows [list $pin $limit $value]
+    }
+    close $stream
+    return $rows
+  }
+
+  # A point 0.5 um outside the block's edge nearest to the pin, or the pin's own centre on a
+  # standard cell or a port, in microns.
+  proc buffer_point {pin} {
+    lassign [pin_point $pin] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {![catch {$pin getInst} inst] && [[$inst getMaster] isBlock]} {
+      set box [[$pin getInst] getBBox]
+      set d [expr {$dbu / 2}]
+      set side [lindex [lsort -real -index 0 [list \
+        [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $d}] $y]] \
+        [list [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $d}] $y]] \
+        [list [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $d}]]] \
+        [list [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $d}]]]]] 0]
+      lassign [lindex $side 1] x y
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+
+  proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    return ""
+  }
+
+  # A buffer at a driver's pin that takes over the net, so that the net keeps its name, its
+  # loads and, through the guides put back below, its route; the driver gets a new net to it.
+  proc drive_from_buffer {name cell name_stem} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    lassign [buffer_point $iterm] x y
+    # The edit is made in the database, which the timer follows. OpenSTA's make_net made no net
+    # here, and connect_pin then left the buffers' inputs open (run 20).
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name_stem]
+    set stub [odb::dbNet_create $block ${name_stem}_in]
+    $iterm disconnect
+    $iterm connect $stub
+    [$inst findITerm A] connect $stub
+    [$inst findITerm Y] connect $net
+    set dbu [$block getDbUnitsPerMicron]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # A name for a new cell, free of every cell and net that is there already: a second round
+  # numbers its cells on from the first round's.
+  proc free_name {prefix} {
+    set block [ord::get_db_block]
+    if {![info exists ::eco_names($prefix)]} {
+      set ::eco_names($prefix) 0
+    }
+    while {[$block findInst ${prefix}_$::eco_names($prefix)] ne "NULL"
+           || [$block findNet ${prefix}_$::eco_names($prefix)_in] ne "NULL"} {
+      incr ::eco_names($prefix)
+    }
+    set name ${prefix}_$::eco_names($prefix)
+    incr ::eco_names($prefix)
+    return $name
+  }
+
+  # Output buffers by load (fF): up to 20 a BUFx4f, up to 35 a BUFx6f, above that a BUFx12f.
+  proc output_buffer {load} {
+    if {$load <= 20.0} {
+      return BUFx4f_ASAP7_75t_L
+    } elseif {$load <= 35.0} {
+      return BUFx6f_ASAP7_75t_L
+    }
+    return BUFx12f_ASAP7_75t_L
+  }
+
+  set capacitance [limit_violators -max_capacitance $::env(REPORTS_DIR)/${eco_stem}_capacitance_before.rpt]
+  set slew [limit_violators -max_slew $::env(REPORTS_DIR)/${eco_stem}_slew_before.rpt]
+  puts "eco: [llength $capacitance] pins over their capacitance limit, [llength $slew] over their slew limit"
+  set limit_buffers 0
+  set buffered {}
+  foreach row $capacitance {
+    lassign $row name limit load
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output" || [dict exists $buffered $name]} {
+      error "eco: capacitance violation on $name, which is not a driver pin taken once"
+    }
+    drive_from_buffer $name [output_buffer $load] [free_name eco_limit]
+    dict set buffered $name 1
+    incr limit_buffers
+  }
+  set slew_short {}
+  foreach row $slew {
+    lassign $row name limit value
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend slew_short $name
+      puts "eco: $name is a port, left to the flow"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[get_property $pin direction] eq "output"} {
+      # A driver too weak for its load, as on the capacitance violations
+      if {![dict exists $buffered $name]} {
+        drive_from_buffer $name BUFx4f_ASAP7_75t_L [free_name eco_limit]
+        dict set buffered $name 1
+        incr limit_buffers
+      }
+    } elseif {[dict exists $needs $name]} {
+      # A hold endpoint: its hold buffers below go at the pin and drive it over a short wire.
+      puts "eco: $name slew left to its hold buffers"
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      # A block's input: a buffer at the pin drives it over a short wire.
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] -buffer_name [free_name eco_limit] \
+        -location [buffer_point $iterm]
+      incr limit_buffers
+    } else {
+      # A cell's input: a buffer at the driver takes the long wire.
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq ""} {
+        error "eco: $name has no driver"
+      }
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list $pin] -buffer_name [free_name eco_limit] \
+        -location [buffer_point $driver]
+      incr limit_buffers
+    }
+  }
+  puts "eco: $limit_buffers buffers on pins over their limits"
+  eco_mark "limit buffers placed"
+
+  # The hold buffers are timed on placement estimates. With the extracted wires alone, a new net
+  # has no parasitics (EST-0027). The hold endpoints and their needs above stay as the
   # extraction read them; the buffers' gains below are read on the estimates.
   estimate_parasitics -placement
-  repair_design -verbose
   proc hold_slack {pin} {
     set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
     return [expr {[llength $paths] ? [[lindex $paths 0] slack] : 1.0}]
@@ -192,7 +390,7 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
         break
       }
       set box [[sta::sta_to_db_pin $pin] getBBox]
-      insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name eco_hold_$hold_buffers \
+      insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name [free_name eco_hold] \
         -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
       incr hold_buffers
       incr placed
@@ -206,12 +404,28 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   }
   puts "eco: [llength $short] hold endpoints left short of the margin"
   puts "eco: $hold_buffers hold buffers"
+  eco_mark "hold buffers placed"
 
-  # Setup by Vt swaps and sizing only. Cloning and buffer removal build trees from the guides
-  # read back from the database, and stopped on the tile with RSZ-0074.
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -verbose
+  # Setup is not repaired here. Sized on placement estimates, the stage resized cells for misses
+  # that the extraction did not show (run 19: u_tile[4]/rst_n at -32.8 ps on the estimates), and
+  # each resized cell with another footprint sends its nets to the router again.
 }
+
+# Connectivity after the edits: a signal input left open or a net with no driver or two stops
+# the stage. Run 20's output buffers were placed with open inputs, and only the netlist showed it.
+set faults_new {}
+foreach fault [connection_faults $block] {
+  if {$fault ni $faults_before} {
+    lappend faults_new $fault
+  }
+}
+if {[llength $faults_new] > 0} {
+  foreach fault [lrange $faults_new 0 19] {
+    puts "eco: $fault"
+  }
+  error "eco: the edits left [llength $faults_new] connection faults"
+}
+puts "eco: connections checked, [llength $faults_before] faults before the edits and none new"
 
 # Legalization
 # Cells that the edits left as they were are locked, so that only new and resized cells move.
@@ -229,6 +443,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+eco_mark "legalized"
 
 # Cells touched
 # A cell swapped for one of the same footprint and pins, as a Vt swap is, keeps its nets' wires.
@@ -295,7 +510,10 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_2_eco_congestion.rpt
+eco_mark "wires of changed nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_stem}_congestion.rpt
+
+eco_mark "incremental global route"
 
 # Wires kept
 # Every net whose pins neither changed nor moved gets its wire back where the global route
@@ -315,20 +533,112 @@ dict for {name copy} $held {
   odb::dbWire_destroy $copy
 }
 puts "eco: $restored wires put back after the global route"
-set reguided 0
+
+# Guides of the nets that were there before
+# The incremental global route gives each net whose pins changed a route of its own, and on
+# run 19 it took tile outputs' long nets off M6 and M7: u_tile[1]/rt_rate[12] to its port buffer
+# ran 143 um on M6 and M7 in run 17 and 320 um, mostly on M2 to M4, after the ECO (336 ps of
+# wire). Every net that was there before therefore gets its own guides back. Each pin that it
+# gained gets a patch on every routing layer and on M1, a box of whole gcells from the new pin
+# to the nearest of the net's old pins, whose guides reach the layers above.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+proc gcell_span {lines lo hi end} {
+  set from [lindex $lines 0]
+  set to $end
+  foreach line $lines {
+    if {$line <= $lo} {
+      set from $line
+    }
+    if {$line > $hi} {
+      set to $line
+      break
+    }
+  }
+  return [list $from $to]
+}
+
+proc add_guide {net layer via box term} {
+  set tech [[ord::get_db] getTech]
+  set via_layer [expr {$via eq "" ? [$tech findLayer $layer] : [$tech findLayer $via]}]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect {*}$box] 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+  return $guide
+}
+
+set tech [[ord::get_db] getTech]
+set patch_layers {M1}
+set routing [expr {0}]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} {
+    set routing 1
+  }
+  if {$routing && [$layer getName] ni $patch_layers} {
+    lappend patch_layers [$layer getName]
+  }
+  if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
+}
+set guides_back 0
+set patches 0
+set new_nets 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $guides [$net getName]]
-      || [dict get $guides [$net getName]] != [guide_sum $net])} {
-    incr reguided
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $guides $name]} {
+    incr new_nets
+    continue
+  }
+  set old [dict get $guides $name]
+  if {[llength $old] == 0 || [net_guides $net] eq $old} continue
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $old {
+    lassign $guide layer via x0 y0 x1 y1 congested jumper term
+    set made [add_guide $net $layer $via [list $x0 $y0 $x1 $y1] $term]
+    if {$jumper} {
+      $made setIsJumper 1
+    }
+  }
+  incr guides_back
+  set old_pins [dict get $pins $name]
+  set old_points [dict get $points $name]
+  foreach iterm [$net getITerms] {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $old_pins} continue
+    lassign [pin_point $iterm] x y
+    set nearest ""
+    foreach point $old_points {
+      set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$nearest eq "" || $d < $nearest} {
+        set nearest $d
+        lassign $point px py
+      }
+    }
+    if {$nearest eq ""} {
+      error "eco: net $name had no pins to patch its new pin to"
+    }
+    lassign [gcell_span $grid_x [expr {min($x, $px)}] [expr {max($x, $px)}] [$die xMax]] bx0 bx1
+    lassign [gcell_span $grid_y [expr {min($y, $py)}] [expr {max($y, $py)}] [$die yMax]] by0 by1
+    for {set i 0} {$i < [llength $patch_layers]} {incr i} {
+      set above [lindex $patch_layers [expr {min($i + 1, [llength $patch_layers] - 1)}]]
+      add_guide $net [lindex $patch_layers $i] $above [list $bx0 $by0 $bx1 $by1] [expr {$i == 0}]
+    }
+    incr patches
   }
 }
+puts "eco: guides put back on $guides_back nets, with $patches patches for new pins; $new_nets new nets on their own guides"
 
 # Detailed route, with the flow's own settings
 # The router's own schedule opens with three passes over every worker of the die, each about
 # as long as a first pass from scratch. We run one pass that routes only the unwired nets and
 # then repair passes around the markers. The schedule's ALL passes (17 and 25) would rip up
 # every net, so they are left out.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/${eco_stem}_maze.log \
   -verbose 1 -single_step_dr]
 foreach {name flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
     VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
@@ -375,7 +685,7 @@ foreach net [$block getNets] {
 # Without a new route the count is the one that the router stored in the input database.
 set category [$block findMarkerCategory DRC]
 set markers [expr {$category eq "NULL" ? "not stored" : [$category getMarkerCount]}]
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log]
 
 # Fill and supplies
 if {$fillers > 0} {
@@ -384,8 +694,8 @@ if {$fillers > 0} {
 }
 global_connect
 
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-read_extraction $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco_after.spef
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+read_extraction $::env(RESULTS_DIR)/$::env(ECO_OUTPUT) $::env(RESULTS_DIR)/${eco_stem}_after.spef
 set slack_after [report_slack after]
 
 # Summary
@@ -395,7 +705,7 @@ foreach net [$block getNets] {
     incr nets
   }
 }
-set stream [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
+set stream [open $::env(REPORTS_DIR)/${eco_stem}.rpt w]
 foreach {title items} [list added $added resized $resized moved $moved "wire removed" $unwired "routed again" $rerouted] {
   puts $stream "# [llength $items] $title"
   foreach item $items {
@@ -404,7 +714,7 @@ foreach {title items} [list added $added resized $resized moved $moved "wire rem
 }
 close $stream
 puts "eco: cells added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed"
-puts "eco: nets [llength $unwired] unwired, $reguided with new guides, [llength $rerouted] routed again, of $nets"
+puts "eco: nets [llength $unwired] unwired, [llength $rerouted] routed again, of $nets"
 puts "eco: DRC markers $markers, nets with antenna violations $antennas"
 foreach label {"setup WNS" "hold WNS" "setup TNS"} was $slack_before now $slack_after {
   puts [format "eco: %-9s %8.2f ps before, %8.2f ps after" $label [expr {$was * 1e12}] [expr {$now * 1e12}]]

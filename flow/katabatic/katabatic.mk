@@ -133,27 +133,31 @@ route-top: global-route-top
 	        && cp $(KATABATIC_RESULTS)/5_2_route.odb $(KATABATIC_RESULTS)/5_2_route_drt.odb"
 	@grep -E '"detailedroute__route__(drc_errors|wirelength|vias)"' $(KATABATIC_LOGS)/5_2_route.json
 
-# Timing ECO on the routed database (eco.tcl): it writes 5_2_route.odb again from 5_2_route_drt.odb.
-# KATABATIC_ECO_EDITS names an edit file, such as eco_notch.tcl (the notch's track band on a
-# database routed without it); empty, as in the flow, the stage repairs timing: slew and
-# capacitance, hold buffers at the endpoints' pins (eco.tcl) and setup by sizing.
+# Timing ECO on the routed database (eco.tcl), in two rounds: the first reads 5_2_route_drt.odb
+# and writes 5_2_eco_1.odb, the second reads that and writes 5_2_route.odb. Each round reads its
+# database's own extraction. KATABATIC_ECO_EDITS names an edit file, such as eco_notch.tcl (the
+# notch's track band on a database routed without it), which one round applies; empty, as in the
+# flow, each round repairs timing: a buffer on each pin over its capacitance or slew limit, then
+# hold buffers at the endpoints' pins. The second round takes what the first left or made: on
+# top run 21 the first left 11 pins over their capacitance limit, 6 over their slew limit and 2
+# hold endpoints within the 8 ps margin (runs/top_20_eco.rst).
 KATABATIC_ECO_EDITS ?=
+KATABATIC_ECO_ROUND = $(KATABATIC_ORFS) KATABATIC_VIEWS=$(KATABATIC_ECO_VIEWS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl \
+    ECO_EDITS=$(KATABATIC_ECO_EDITS)
 
 eco-top: route-top
-	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl \
+	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/connections.tcl \
 	    $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl $(CURDIR)/constraints/katabatic_func.sdc -- \
-	    $(KATABATIC_ORFS) KATABATIC_VIEWS=$(KATABATIC_ECO_VIEWS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-	        ECO_EDITS=$(KATABATIC_ECO_EDITS)
-	@grep -A1 -E '^ECO (before|after)|^(worst slack|tns) ' $(KATABATIC_LOGS)/5_2_eco.log
+	    bash -c "$(KATABATIC_ECO_ROUND) RUN_LOG_NAME_STEM=5_2_eco_1 ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_eco_1.odb ECO_STEM=5_2_eco_1 \
+	        && $(if $(KATABATIC_ECO_EDITS),cp $(KATABATIC_RESULTS)/5_2_eco_1.odb $(KATABATIC_RESULTS)/5_2_route.odb,$(KATABATIC_ECO_ROUND) RUN_LOG_NAME_STEM=5_2_eco_2 ECO_INPUT=5_2_eco_1.odb ECO_OUTPUT=5_2_route.odb ECO_STEM=5_2_eco_2)"
+	@grep -E '^eco: ' $(KATABATIC_LOGS)/5_2_eco_*.log
 
-# Fill, the final report with extracted parasitics, and the GDS with the tiles merged in
-# The timing ECO repairs hold on the extracted wires, which the global-route estimate misread by
-# up to 25 ps on the port-to-tile paths, and buffers the tile outputs over their capacitance
-# limits. On top run 19 it met hold (+4.1 ps on its own extraction) but setup fell to -143.1 ps:
-# the tile outputs' long nets to their port buffers, routed again, read up to 336 ps of wire
-# (runs/top_18_eco.rst). It is therefore not yet on the default path to GDS: KATABATIC_ECO = 1
-# puts it in.
-KATABATIC_ECO ?= 0
+# Fill, the final report with extracted parasitics, and the GDS with the tiles merged
+# The timing ECO is on the path to GDS by default: it meets hold on the extracted wires, which the
+# global-route estimate misread by up to 25 ps on the port-to-tile paths, and buffers the pins
+# over their capacitance and slew limits while the long nets keep their routes (top run 21,
+# runs/top_20_eco.rst). KATABATIC_ECO = 0 takes the router's database to GDS.
+KATABATIC_ECO ?= 1
 KATABATIC_FINAL_FROM := $(if $(filter 1,$(KATABATIC_ECO)),eco,route)
 
 final-top: $(KATABATIC_FINAL_FROM)-top
