@@ -153,6 +153,7 @@ ci-early: ci-tile synth-top
 	signoff run signoff/katabatic.toml --early $(KATABATIC_RESULTS)/1_2_yosys.v --out build/signoff/early_katabatic -j $(SIGNOFF_CORES)
 
 ci-own: ci-tile
+	$(MAKE) --no-print-directory check-connections-cases
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-tile-boundary
 	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
@@ -171,7 +172,25 @@ SCAN_ODB ?= $(TILE_RESULTS)/3_place.odb
 SCAN_CHAIN_FILE ?= $(dir $(SCAN_ODB))scan_chains.txt
 SCAN_WORK := build/scan_shift
 
-.PHONY: check-reset-x check-scan-shift-tile check-scan-shift-top check-scan-shift-cases
+.PHONY: check-reset-x check-scan-shift-tile check-scan-shift-top check-scan-shift-cases check-connections-cases
+
+# The connection check that the top's ECO runs after its edits (flow/common/connections.tcl), on
+# the globally placed tile, which must pass, and on a copy with one cell input taken off its net, which
+# must fail.
+CONNECTIONS_WORK := build/connections
+check-connections-cases:
+	@rm -rf $(CONNECTIONS_WORK) && mkdir -p $(CONNECTIONS_WORK)
+	ODB=$(TILE_RESULTS)/3_3_place_gp.odb openroad -exit -no_init -no_splash scripts/check_connections.tcl > $(CONNECTIONS_WORK)/good.log 2>&1 \
+	  || { cat $(CONNECTIONS_WORK)/good.log; exit 1; }
+	@grep '^connections:' $(CONNECTIONS_WORK)/good.log
+	ODB=$(TILE_RESULTS)/3_3_place_gp.odb DAMAGED=$(CONNECTIONS_WORK)/damaged.odb openroad -exit -no_init -no_splash \
+	  tests/connections/damage.tcl > $(CONNECTIONS_WORK)/damage.log 2>&1 || { cat $(CONNECTIONS_WORK)/damage.log; exit 1; }
+	@grep '^damage:' $(CONNECTIONS_WORK)/damage.log
+	@if ODB=$(CONNECTIONS_WORK)/damaged.odb openroad -exit -no_init -no_splash scripts/check_connections.tcl \
+	    > $(CONNECTIONS_WORK)/damaged.log 2>&1; then \
+	  echo "check-connections-cases: the damaged copy passed"; exit 1; fi
+	@grep -q ' is on no net' $(CONNECTIONS_WORK)/damaged.log || { cat $(CONNECTIONS_WORK)/damaged.log; exit 1; }
+	@grep '^connections:' $(CONNECTIONS_WORK)/damaged.log
 
 check-reset-x:
 	@rm -rf $(RESET_X_WORK) && mkdir -p $(RESET_X_WORK)

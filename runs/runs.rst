@@ -277,6 +277,36 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 21
+     - katabatic, tile 8, run 17 routed, then the ECO in three rounds with the long nets' guides
+     - sign-off (recorded)
+     - +11.9 (extracted)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_20_eco.rst``
+   * - top 21, round 2
+     - katabatic, the same after two rounds
+     - sign-off (recorded, then replaced by round 3's)
+     - +13.8 (extracted)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_20_eco.rst``
+   * - top 20
+     - katabatic, run 17 routed, ECO with the output buffers' inputs left open (discarded)
+     - sign-off slack, electrical and clocks (not recorded)
+     - +14.9 (extracted, paths cut)
+     - 0
+     - -6.0 (shift FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_20_eco.rst``
    * - top 19
      - katabatic, tile 8, run 17 routed, then the timing ECO
      - sign-off slack, electrical and clocks (not recorded)

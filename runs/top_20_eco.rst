@@ -99,9 +99,97 @@ routed as before, by layer, in um:
 Run 21: round 2
 ---------------
 
-ROUND2
+.. code-block:: text
+
+   before (own extraction)  setup +14.1 ps, hold +5.3 ps; 2 hold endpoints within 8 ps
+   limits                   11 pins over their capacitance limit (tile outputs, up to 18.3 fF
+                            against 13.0), 6 over their slew limit (three pt_valid tile inputs,
+                            one at 87.5 ps): 17 buffers
+   hold                     2 BUFx2
+   route                    37 nets unwired, 208 routed again of 18,555; markers 230, 40, 6, 6,
+                            2, 2, 0; 26 minutes at 12 threads, 15 s before it
+   after (own extraction)   setup +13.8 ps, hold +8.1 ps
+
+Full ``signoff run`` on round 2's final database (``--record``, ``-j 8``, 38 minutes, 33 of them in
+DRC): 27 checks passed. Slack passed every item (setup +13.8 ps at SS, hold +4.5 ps at FF), and
+failed only on the pending row that it no longer needed. Electrical was open on one pin,
+``u_tile[5]/rt_mask[2]`` at 14.19 fF against 13.15, and levels on the tile's ``tool:`` row.
+
+That pin's net (78 um, 71 um of it on M7) is the same in run 17's, round 1's and round 2's
+databases. No round had read it over its limit; the stage's own extraction after round 2 read it
+at 14.19 fF, as sign-off did, and read 18 more tile outputs 0.3 to 1.0 fF over their limits,
+which sign-off read under them. The second round's reroutes had moved the coupling on long nets
+beside them.
+
+Run 21: round 3
+---------------
+
+The third round holds the tile outputs to 90% of their limits on its own extraction
+(``ECO_CAP_MARGIN=0.1``; a standard cell's output is taken only when it is over its limit).
+
+.. code-block:: text
+
+   before (own extraction)  setup +13.8 ps, hold +8.1 ps; no hold endpoint within 8 ps
+   limits                   38 tile outputs over 90% of their limits, no slew: 38 buffers
+   route                    76 nets unwired, 167 routed again of 18,593; markers 216, 48, 6, 6,
+                            2, 2, 0; 33 minutes at 12 threads
+   after (own extraction)   setup +11.9 ps, hold +8.0 ps
+   final report             setup +9.2 ps, hold +1.7 ps, no slew or load over on the flow's
+                            views; 21,717 top-level instances, utilization 53.9%
+
+Sign-off's slack and electrical checks on it (``--only``, not recorded) read one pin over again:
+``u_tile[5]/rt_rate[40]`` at 15.24 fF against 13.14. Its 75 um net (73 um on M7) is the same as
+in run 17; the third round read it at 10.05 fF before its edits and its own extraction read
+15.24 fF after them, so a net that the round routed again now runs beside it. The stage's own
+extraction and sign-off agree on it; what the stage lacks is a look after its last route. Next:
+the stage reads its extraction after each round and goes on while a pin is over, with a bound on
+the rounds.
 
 Sign-off
 --------
 
-SIGNOFF
+Full ``signoff run signoff/katabatic.toml --record --out build/signoff/katabatic_r21c -j 8`` on
+round 3's final database, with the pending rows for slack removed and for electrical rewritten:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail capacitance/func/SS: 1 pins over; worst u_tile[5]/rt_rate[40] 15.24 fF (at most 13.14)
+           fail capacitance/shift/SS: the same pin
+   PASS  lvs, drc (258 rules, 1,593 s), routing, ir (1.33% VDD, 1.24% VSS), power (93.7 mW),
+         clocks (port registers 36.4 ps from the mean, clock pin slew 21.1 ps), gatesim, mutants,
+         bench, coverage, sdc, exceptions, constrained, equiv, crossings and the rest
+   OPEN  levels       rate_tile: build/signoff/rate_tile/report.json says OPEN
+   figures: setup_slack_ns=0.011886 hold_slack_ns=0.004675 power_mw=93.688 cell_area_um2=1738.5
+            wire_length_um=5.5847e+05
+   SIGNOFF OPEN katabatic (not signed off): 28 passed; open: electrical, levels
+
+Run 14, the sign-off that this one replaces, read setup -7.5 ps, hold -12.3 ps and 205 slew pins
+at SS (27 passed).
+
+The project's own checks on the same databases:
+
+.. code-block:: text
+
+   make flat-timing TOP_SIGNOFF=build/signoff/katabatic_r21c
+     flat func SS: setup WNS -0.0253 TNS -0.1946, hold WNS 0.0185 ns: FAIL
+     flat func FF: setup WNS 0.1971, hold WNS 0.0038 ns: PASS
+     flat shift SS: setup WNS 0.1771, hold WNS 0.0185 ns: PASS
+     flat shift FF: setup WNS 0.4785, hold WNS 0.0038 ns: PASS
+   make instance-ir             PASS, worst VSS u_tile[4] in west 5, 1.370% (0.958% top, 0.411% tile)
+   make check-targets           channels widest 10.26 um, SLVT 12.2% / 12.1% / 12.2%, utilization
+                                57.7%, bumps: all pass
+   make check-scan-shift-top    35 chains, 27,939 flops, 1,776 shift cycles: SCAN_SHIFT_TOP PASS
+   scripts/check_connections.tcl on 6_final.odb: 0 faults
+
+Flat timing's one miss is func setup at SS, on input ports into the tiles' clock gates
+(``rt_ready[5]`` into ``u_tile[5]/u_rate_queue.u_gate_head.u_icg``, -25.3 ps). The port budgets
+count from the SDC's mean clock arrival (``at_mean_arrival``). In the flat netlist the mean
+counts the tiles' 27,939 registers, whose clocks arrive later through the tiles' own trees, and
+its reference register sits at 633.6 ps; in sign-off, where the tiles are timing models, it
+counts the top's registers only and sits at 589.1 ps. Each input path is thus 44.5 ps harder in
+flat timing, and each output path as much easier; with sign-off's reference the flat miss would
+come to about +19 ps (a sum, not a run). Hold passes in both modes at SS and FF (run 14: -2.5 ps func, -4.2 ps
+shift). Balancing the top's register tree to the tiles' insertion delay would bring the two
+references together; that is a change to the clock tree, not made here.

@@ -204,8 +204,13 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   # chained wire buffers along the tile outputs' long nets, sized for placement estimates, and
   # those nets, routed again on M2 to M4 where run 17 had them on M6 and M7, read up to 336 ps
   # of wire (run 19, u_tile[1]/rt_rate[12]: 143 um on M6 and M7 before, 320 um on M2 to M5 after).
-  proc limit_violators {check file} {
-    report_check_types $check -violators > $file
+  # With a margin (a fraction of the limit, capacitance only), every pin within it is taken too.
+  proc limit_violators {check file {margin 0}} {
+    if {$margin > 0} {
+      report_check_types $check -max_count 1000000 > $file
+    } else {
+      report_check_types $check -violators > $file
+    }
     set rows {}
     set stream [open $file]
     foreach line [split [read $stream] \n] {
@@ -213,11 +218,13 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
           || [regexp {^Pin\s+Limit\s+(Cap|Slew)\s+Slack$} $line] || [regexp {^-+$} $line]} {
         continue
       }
-      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
         close $stream
         error "eco: unparsed line in $file: $line"
       }
-      lappend rows [list $pin $limit $value]
+      if {$value > $limit * (1.0 - $margin)} {
+        lappend rows [list $pin $limit $value]
+      }
     }
     close $stream
     return $rows
@@ -302,14 +309,27 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     return BUFx12f_ASAP7_75t_L
   }
 
-  set capacitance [limit_violators -max_capacitance $::env(REPORTS_DIR)/${eco_stem}_capacitance_before.rpt]
+  # ECO_CAP_MARGIN holds the loads to a fraction under their limits. Sign-off's extraction and
+  # the stage's own differ by up to 1 fF on a tile output, and the last round's reroutes change
+  # the coupling on nets beside them: after run 21's second round, 19 tile outputs that no round
+  # had read over their limits read 0.3 to 1.0 fF over on the stage's extraction.
+  set cap_margin 0
+  if {[env_var_exists_and_non_empty ECO_CAP_MARGIN]} {
+    set cap_margin $::env(ECO_CAP_MARGIN)
+  }
+  set capacitance [limit_violators -max_capacitance $::env(REPORTS_DIR)/${eco_stem}_capacitance_before.rpt $cap_margin]
   set slew [limit_violators -max_slew $::env(REPORTS_DIR)/${eco_stem}_slew_before.rpt]
-  puts "eco: [llength $capacitance] pins over their capacitance limit, [llength $slew] over their slew limit"
+  puts "eco: [llength $capacitance] pins over [format %.0f [expr {100 * (1 - $cap_margin)}]]% of their capacitance limit, [llength $slew] over their slew limit"
   set limit_buffers 0
   set buffered {}
   foreach row $capacitance {
     lassign $row name limit load
     set pin [get_pins -quiet $name]
+    # Within the margin only a hardened block's output is taken; a cell's, which may be a clock
+    # buffer's, is left as the flow sized it.
+    if {$load <= $limit && $pin ne "" && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
     if {$pin eq "" || [get_property $pin direction] ne "output" || [dict exists $buffered $name]} {
       error "eco: capacitance violation on $name, which is not a driver pin taken once"
     }
