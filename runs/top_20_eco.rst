@@ -193,3 +193,21 @@ flat timing, and each output path as much easier; with sign-off's reference the 
 come to about +19 ps (a sum, not a run). Hold passes in both modes at SS and FF (run 14: -2.5 ps func, -4.2 ps
 shift). Balancing the top's register tree to the tiles' insertion delay would bring the two
 references together; that is a change to the clock tree, not made here.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_FLOW= HANDOFF_RUN="top run 21 on tile run 8"
+HANDOFF_TOP_SIGNOFF=build/signoff/katabatic_r21c`` wrote the 41 views in 13 minutes at 4 threads;
+all 38 read-backs pass, and OpenSTA on the written netlist, SPEF and SDC gives sign-off's worst
+slacks to 0.01 ps (top: setup +11.89 ps at SS, hold +6.63 ps in func and +4.67 ps in shift at
+FF). The manifest (``scripts/handoff/manifest.csv``) names commit ``d9adffc``.
+
+Next
+----
+
+- The ECO reads its own extraction after each round's route and runs another round while a pin
+  is over its limit, with a bound on the rounds; the last pin over (``u_tile[5]/rt_rate[40]``)
+  then gets its buffer.
+- The top's register tree balanced to the tiles' insertion delay, so that flat timing and the
+  hierarchical sign-off take their port budgets from the same reference.
