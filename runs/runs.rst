@@ -277,6 +277,27 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 22
+     - katabatic, tile 8, run 21 after its third round, then ECO rounds 4 to 6 (port buffers,
+       delay cells, port-net names)
+     - sign-off (recorded)
+     - +11.9 (extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_22_eco.rst``
+   * - top 22, round 5
+     - katabatic, the same after round 5
+     - sign-off (recorded, then replaced by round 6's; structure failed on one port net's name)
+     - +11.9 (extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_22_eco.rst``
    * - top 21
      - katabatic, tile 8, run 17 routed, then the ECO in three rounds with the long nets' guides
      - sign-off (recorded)

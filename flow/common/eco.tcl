@@ -76,6 +76,45 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Port nets' names
+# The netlist takes each port's net by the port's name. A buffer put at an input port takes over
+# the port's long net under its name, so that the net keeps its guides through the round, and
+# the port is left on the new short net: written so, the port and the buffer drove one net and
+# the buffer's input none (top run 22's fifth round, sign-off's structure check on pt_valid[5]).
+# Each input port's net therefore takes the port's name, and the net that had it takes its
+# driver's name with "_out"; wires stay with their nets. This runs before the round's records
+# of nets are made, and again after its detailed route.
+proc name_port_nets {block} {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || [$bterm getIoType] ne "INPUT"} continue
+    set holder [$block findNet $name]
+    if {$holder ne "NULL"} {
+      set driver ""
+      foreach iterm [$holder getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: net $name, which port $name is not on, has no driver"
+      }
+      set other ${driver}_out
+      if {[$block findNet $other] ne "NULL"} {
+        error "eco: net $other is there already"
+      }
+      $holder rename $other
+    }
+    puts "eco: net [$net getName] on port $name takes the port's name"
+    $net rename $name
+    incr renamed
+  }
+  return $renamed
+}
+name_port_nets $block
+
 # Cells, pins and wires before the edits
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -166,6 +205,33 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] connections.tcl]
 set faults_before [connection_faults $block]
 
+# Pins over their limits, as report_check_types reads them: each row the pin, its limit and its
+# value. With a margin (a fraction of the limit) every pin within it is listed too.
+proc limit_violators {check file {margin 0}} {
+  if {$margin > 0} {
+    report_check_types $check -max_count 1000000 > $file
+  } else {
+    report_check_types $check -violators > $file
+  }
+  set rows {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^max (capacitance|slew)$} $line]
+        || [regexp {^Pin\s+Limit\s+(Cap|Slew)\s+Slack$} $line] || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+      close $stream
+      error "eco: unparsed line in $file: $line"
+    }
+    if {$value > $limit * (1.0 - $margin)} {
+      lappend rows [list $pin $limit $value]
+    }
+  }
+  close $stream
+  return $rows
+}
+
 # Edits
 # A file of edits is sourced if ECO_EDITS names one, and the timing repair below runs if not.
 set start [clock seconds]
@@ -175,60 +241,6 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   source $::env(ECO_EDITS)
 } else {
   set_dont_use $::env(DONT_USE_CELLS)
-
-  # Hold
-  # Each endpoint short of the margin (ECO_HOLD_MARGIN_PS, 5 ps unless set) gets buffers at its
-  # own pin, one at a time until the margin is met, while the setup slack allows. repair_timing
-  # -hold times its new nets on wire-load models here (EST-0027) and made the worst endpoint
-  # worse on the top, so the buffers are placed one by one.
-  set hold_margin_ps 5
-  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN_PS]} {
-    set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
-  }
-  set hold_margin [expr {$hold_margin_ps * 1e-12}]
-  set hold_buffer BUFx2_ASAP7_75t_R
-  set hold_limit 4
-  set hold_buffers 0
-  set dbu [$block getDbUnitsPerMicron]
-  # Path objects do not outlive a change to the netlist, so the endpoints are read out first.
-  # The margin is in seconds, as slacks are, and -slack_max takes the library's unit (ps).
-  set needs {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max [sta::time_sta_ui $hold_margin]] {
-    dict set needs [get_full_name [$path pin]] [expr {$hold_margin - [$path slack]}]
-  }
-  puts "eco: [dict size $needs] hold endpoints within [format %.1f [expr {$hold_margin * 1e12}]] ps"
-
-  # Pins over their limits
-  # Each pin over its capacitance or slew limit, as the extraction reads it, gets one buffer of
-  # its own, sized on the extracted load. repair_design is not run: on run 17's database it
-  # chained wire buffers along the tile outputs' long nets, sized for placement estimates, and
-  # those nets, routed again on M2 to M4 where run 17 had them on M6 and M7, read up to 336 ps
-  # of wire (run 19, u_tile[1]/rt_rate[12]: 143 um on M6 and M7 before, 320 um on M2 to M5 after).
-  # With a margin (a fraction of the limit, capacitance only), every pin within it is taken too.
-  proc limit_violators {check file {margin 0}} {
-    if {$margin > 0} {
-      report_check_types $check -max_count 1000000 > $file
-    } else {
-      report_check_types $check -violators > $file
-    }
-    set rows {}
-    set stream [open $file]
-    foreach line [split [read $stream] \n] {
-      if {[regexp {^\s*$} $line] || [regexp {^max (capacitance|slew)$} $line]
-          || [regexp {^Pin\s+Limit\s+(Cap|Slew)\s+Slack$} $line] || [regexp {^-+$} $line]} {
-        continue
-      }
-      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
-        close $stream
-        error "eco: unparsed line in $file: $line"
-      }
-      if {$value > $limit * (1.0 - $margin)} {
-        lappend rows [list $pin $limit $value]
-      }
-    }
-    close $stream
-    return $rows
-  }
 
   # A point 0.5 um outside the block's edge nearest to the pin, or the pin's own centre on a
   # standard cell or a port, in microns.
@@ -308,6 +320,180 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     }
     return BUFx12f_ASAP7_75t_L
   }
+
+  # Port buffers
+  # Flat timing counts the port budgets from the mean clock arrival over every register, the
+  # tiles' too, and on top run 21 that came 44.5 ps later than sign-off's, which sees the tiles
+  # as timing models (runs/top_20_eco.rst). An input with less than ECO_PORT_SETUP_PS (50 ps
+  # unless set) of setup slack here may thus miss in flat timing, and the misses there began
+  # at the port: rt_ready[5]'s port buffer, a BUFx2 that the flow placed (buffer_ports, named
+  # input*) and sized on estimates, drove 22 fF at a 147 ps transition and took 67 ps (-25.3 ps),
+  # and pt_valid[5] drove 22 fF of wire to its port buffer with the SDC's driving cell (68 ps).
+  # On each such input, a port buffer whose output transition at the slow corner exceeds 60 ps
+  # is resized by its extracted load, as the output buffers are, and a port whose own net reads
+  # over 10 fF gets a buffer at the port that takes the net over. The hold buffers that the flow
+  # put on input nets are delay kept for hold and are left as they are; the hold repair below
+  # reads the new cells before it takes its endpoints.
+  set port_setup 50.0
+  if {[env_var_exists_and_non_empty ECO_PORT_SETUP_PS]} {
+    set port_setup $::env(ECO_PORT_SETUP_PS)
+  }
+  set port_slew 60.0
+  set port_load 10.0
+  # Total capacitance of a net at the slow corner, in fF, from report_net's "Total capacitance"
+  # line (a range, min to max, where the corners differ).
+  proc net_load {name} {
+    sta::redirect_string_begin
+    report_net -corner [lindex $::env(CORNERS) 0] -digits 4 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*(\S+)} $text -> value]} {
+      error "eco: no total capacitance for net $name in report_net"
+    }
+    return [lindex [split $value -] end]
+  }
+  # Drive strength of a buffer, from its name (BUFx2, BUFx4f, BUFx12f)
+  proc buffer_drive {master} {
+    if {![regexp {^BUFx(\d+)} $master -> drive]} {
+      error "eco: $master is not a buffer"
+    }
+    return $drive
+  }
+  set port_resized 0
+  set port_buffers 0
+  set port_edits {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {[llength [$net getITerms]] == 0 || [sta::is_clock [sta::find_pin $name]]} continue
+    set slow_buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set slew [get_property [sta::find_pin [$inst getName]/Y] slew_max]
+      if {$slew > $port_slew} {
+        lappend slow_buffers [list $inst $slew]
+      }
+    }
+    set load [net_load [$net getName]]
+    if {![llength $slow_buffers] && $load <= $port_load} continue
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {![llength $paths]} continue
+    set setup [expr {[[lindex $paths 0] slack] * 1e12}]
+    if {$setup >= $port_setup} continue
+    lappend port_edits [list $name $load $slow_buffers $setup]
+  }
+  foreach edit $port_edits {
+    lassign $edit name load slow_buffers setup
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    foreach item $slow_buffers {
+      lassign $item inst slew
+      set master [[$inst getMaster] getName]
+      set output_load [net_load [[[$inst findITerm Y] getNet] getName]]
+      set sized [output_buffer $output_load]
+      if {[buffer_drive $sized] <= [buffer_drive $master]} continue
+      puts [format "eco: port buffer %s on %s (setup %.1f ps), %s at %.1f ps and %.1f fF, to %s" \
+        [$inst getName] $name $setup $master $slew $output_load $sized]
+      $inst swapMaster [[ord::get_db] findMaster $sized]
+      incr port_resized
+    }
+    if {$load > $port_load} {
+      set stem [free_name eco_port]
+      puts [format "eco: %s (setup %.1f ps) drives %.1f fF, buffer %s at the port" $name $setup $load $stem]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster [output_buffer $load]] $stem]
+      set stub [odb::dbNet_create $block ${stem}_in]
+      $bterm disconnect
+      $bterm connect $stub
+      [$inst findITerm A] connect $stub
+      [$inst findITerm Y] connect $net
+      # At the port's pin, inside the core's box; legalization takes it to the nearest row.
+      lassign [pin_point $bterm] x y
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+      set y [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+      $inst setOrient R0
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr port_buffers
+    }
+  }
+  puts "eco: [llength $port_edits] inputs under [format %.0f $port_setup] ps of setup slack with a slow port buffer or a long port net;\
+    $port_resized port buffers resized, $port_buffers buffers added at ports"
+  eco_mark "port buffers"
+
+  # Hold
+  # Each endpoint short of the margin (ECO_HOLD_MARGIN_PS, 5 ps unless set) gets buffers at its
+  # own pin, one at a time until the margin is met, while the setup slack allows. repair_timing
+  # -hold times its new nets on wire-load models here (EST-0027) and made the worst endpoint
+  # worse on the top, so the buffers are placed one by one.
+  set hold_margin_ps 5
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN_PS]} {
+    set hold_margin_ps $::env(ECO_HOLD_MARGIN_PS)
+  }
+  set hold_margin [expr {$hold_margin_ps * 1e-12}]
+  set hold_buffer BUFx2_ASAP7_75t_R
+  set hold_limit 4
+  set hold_buffers 0
+  set dbu [$block getDbUnitsPerMicron]
+  # Path objects do not outlive a change to the netlist, so the endpoints are read out first.
+  # The margin is in seconds, as slacks are, and -slack_max takes the library's unit (ps).
+  set needs {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max [sta::time_sta_ui $hold_margin]] {
+    dict set needs [get_full_name [$path pin]] [expr {$hold_margin - [$path slack]}]
+  }
+  puts "eco: [dict size $needs] hold endpoints within [format %.1f [expr {$hold_margin * 1e12}]] ps"
+
+
+  # Hold delay on short inputs
+  # The flow's hold repair at global route put delay cells (HB*xp67) on input paths, sized on
+  # estimates. On top run 21, cm_bins[7] reached its register through two HB4xp67 (218 ps at SS),
+  # with 40.5 ps of setup slack at sign-off and -4.1 ps in flat timing. Each delay cell whose
+  # worst setup path has less than the port figure above (ECO_PORT_SETUP_PS) is swapped for the
+  # smallest of its family that keeps the hold slack through it, at every corner, over the hold
+  # margin plus ECO_HOLD_SPARE_PS (4 ps unless set). A smaller one fits where the cell stands.
+  set hold_spare 4.0
+  if {[env_var_exists_and_non_empty ECO_HOLD_SPARE_PS]} {
+    set hold_spare $::env(ECO_HOLD_SPARE_PS)
+  }
+  set hold_floor [expr {$hold_margin_ps + $hold_spare}]
+  proc through_slack {pin side} {
+    set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+    return [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : 1e6}]
+  }
+  set delay_cells_swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^HB([2-4])xp67_(ASAP7_75t_.*)$} $master -> size flavor]} continue
+    set y [sta::find_pin [$inst getName]/Y]
+    set setup [through_slack $y max]
+    if {$setup >= $port_setup} continue
+    set hold [through_slack $y min]
+    set best $master
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+      $inst swapMaster [[ord::get_db] findMaster HB${smaller}xp67_$flavor]
+      if {[through_slack $y min] < $hold_floor} break
+      set best HB${smaller}xp67_$flavor
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $master} {
+      puts [format "eco: delay cell %s, %s to %s: setup %.1f to %.1f ps, hold %.1f to %.1f ps" [$inst getName] $master $best \
+        $setup [through_slack $y max] $hold [through_slack $y min]]
+      incr delay_cells_swapped
+    }
+  }
+  puts "eco: $delay_cells_swapped delay cells made smaller on paths under [format %.0f $port_setup] ps of setup slack"
+  eco_mark "delay cells"
+
+  # Pins over their limits
+  # Each pin over its capacitance or slew limit, as the extraction reads it, gets one buffer of
+  # its own, sized on the extracted load. repair_design is not run: on run 17's database it
+  # chained wire buffers along the tile outputs' long nets, sized for placement estimates, and
+  # those nets, routed again on M2 to M4 where run 17 had them on M6 and M7, read up to 336 ps
+  # of wire (run 19, u_tile[1]/rt_rate[12]: 143 um on M6 and M7 before, 320 um on M2 to M5 after).
+  # With a margin (a fraction of the limit, capacitance only), every pin within it is taken too.
+
 
   # ECO_CAP_MARGIN holds the loads to a fraction under their limits. Sign-off's extraction and
   # the stage's own differ by up to 1 fF on a tile output, and the last round's reroutes change
@@ -629,7 +815,9 @@ foreach net [$block getNets] {
   set old_pins [dict get $pins $name]
   set old_points [dict get $points $name]
   foreach iterm [$net getITerms] {
-    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $old_pins} continue
+    # A pin that was there before needs no patch, unless its cell moved or took another footprint.
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $old_pins
+        && ![dict exists $touched [[$iterm getInst] getName]]} continue
     lassign [pin_point $iterm] x y
     set nearest ""
     foreach point $old_points {
@@ -714,9 +902,15 @@ if {$fillers > 0} {
 }
 global_connect
 
+name_port_nets $block
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 read_extraction $::env(RESULTS_DIR)/$::env(ECO_OUTPUT) $::env(RESULTS_DIR)/${eco_stem}_after.spef
 set slack_after [report_slack after]
+
+# Pins over their limits after the round, on its own extraction. eco_rounds.sh runs another
+# round while any is left.
+set over_capacitance [llength [limit_violators -max_capacitance $::env(REPORTS_DIR)/${eco_stem}_capacitance_after.rpt]]
+set over_slew [llength [limit_violators -max_slew $::env(REPORTS_DIR)/${eco_stem}_slew_after.rpt]]
 
 # Summary
 set nets 0
@@ -739,4 +933,5 @@ puts "eco: DRC markers $markers, nets with antenna violations $antennas"
 foreach label {"setup WNS" "hold WNS" "setup TNS"} was $slack_before now $slack_after {
   puts [format "eco: %-9s %8.2f ps before, %8.2f ps after" $label [expr {$was * 1e12}] [expr {$now * 1e12}]]
 }
+puts "eco: $over_capacitance pins over their capacitance limit and $over_slew over their slew limit after the round"
 puts "eco: [expr {$route_start - $start}] s for the edits and global route, [expr {$route_end - $route_start}] s for detailed route"

@@ -133,28 +133,32 @@ route-top: global-route-top
 	        && cp $(KATABATIC_RESULTS)/5_2_route.odb $(KATABATIC_RESULTS)/5_2_route_drt.odb"
 	@grep -E '"detailedroute__route__(drc_errors|wirelength|vias)"' $(KATABATIC_LOGS)/5_2_route.json
 
-# Timing ECO on the routed database (eco.tcl), in three rounds: the first reads
-# 5_2_route_drt.odb and writes 5_2_eco_1.odb, the second reads that and writes 5_2_eco_2.odb, and
-# the third writes 5_2_route.odb. Each round reads its database's own extraction.
+# Timing ECO on the routed database (eco.tcl), in rounds (eco_rounds.sh): the first reads
+# 5_2_route_drt.odb, round N writes 5_2_eco_N.odb, and the last is copied to 5_2_route.odb. Each
+# round reads its database's own extraction.
 # KATABATIC_ECO_EDITS names an edit file, such as eco_notch.tcl (the notch's track band on a
 # database routed without it), which one round applies; empty, as in the flow, each round repairs
-# timing: a buffer on each pin over its capacitance or slew limit, then hold buffers at the
-# endpoints' pins. The later rounds take what the earlier left or made: on top run 21 the first
-# left 11 pins over their capacitance limit, 6 over their slew limit and 2 hold endpoints within
-# the 8 ps margin, and after the second 19 tile outputs read up to 1 fF over their limits that no
-# round had read over before; the third holds the tile outputs to 90% of their limits
-# (runs/top_20_eco.rst).
+# timing: port buffers sized by load, a buffer on each pin over its capacitance or slew limit,
+# then hold buffers at the endpoints' pins. The later rounds take what the earlier left or made:
+# on top run 21 the first left 11 pins over their capacitance limit, 6 over their slew limit and
+# 2 hold endpoints within the 8 ps margin, and after the second 19 tile outputs read up to 1 fF
+# over their limits that no round had read over before. From the third on, tile outputs are held
+# to 90% of their limits, and rounds go on while one leaves a pin over its limit on its own
+# extraction, up to KATABATIC_ECO_ROUNDS: run 21's third left u_tile[5]/rt_rate[40] at 15.24 fF
+# against 13.14 at sign-off (runs/top_20_eco.rst). KATABATIC_ECO_FIRST resumes from a round's
+# database.
 KATABATIC_ECO_EDITS ?=
+KATABATIC_ECO_ROUNDS ?= 6
+KATABATIC_ECO_FIRST ?= 1
 KATABATIC_ECO_ROUND = $(KATABATIC_ORFS) KATABATIC_VIEWS=$(KATABATIC_ECO_VIEWS) run RUN_SCRIPT=$(KATABATIC_FLOW)/eco.tcl \
     ECO_EDITS=$(KATABATIC_ECO_EDITS)
 
 eco-top: route-top
 	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/connections.tcl \
-	    $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl $(CURDIR)/constraints/katabatic_func.sdc -- \
-	    bash -c "$(KATABATIC_ECO_ROUND) RUN_LOG_NAME_STEM=5_2_eco_1 ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_eco_1.odb ECO_STEM=5_2_eco_1 \
-	        && $(if $(KATABATIC_ECO_EDITS),cp $(KATABATIC_RESULTS)/5_2_eco_1.odb $(KATABATIC_RESULTS)/5_2_route.odb,$(KATABATIC_ECO_ROUND) RUN_LOG_NAME_STEM=5_2_eco_2 ECO_INPUT=5_2_eco_1.odb ECO_OUTPUT=5_2_eco_2.odb ECO_STEM=5_2_eco_2 \
-	        && $(KATABATIC_ECO_ROUND) RUN_LOG_NAME_STEM=5_2_eco_3 ECO_INPUT=5_2_eco_2.odb ECO_OUTPUT=5_2_route.odb ECO_STEM=5_2_eco_3 ECO_CAP_MARGIN=0.1)"
-	@grep -E '^eco: ' $(KATABATIC_LOGS)/5_2_eco_*.log
+	    $(KATABATIC_FLOW)/eco_rounds.sh $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl $(CURDIR)/constraints/katabatic_func.sdc -- \
+	    $(KATABATIC_FLOW)/eco_rounds.sh $(KATABATIC_RESULTS) $(KATABATIC_LOGS) $(KATABATIC_ECO_FIRST) $(KATABATIC_ECO_ROUNDS) "$(KATABATIC_ECO_EDITS)" -- \
+	    $(KATABATIC_ECO_ROUND)
+	@grep -E '^eco(_rounds.sh)?: ' $(KATABATIC_LOGS)/5_2_eco_*.log
 
 # Fill, the final report with extracted parasitics, and the GDS with the tiles merged
 # The timing ECO is on the path to GDS by default: it meets hold on the extracted wires, which the
