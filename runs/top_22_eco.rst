@@ -1,5 +1,5 @@
 Top run 22: ECO rounds until no pin is over, port buffers, and the flat-timing reference
-=======================================================================================
+========================================================================================
 
 Run 21 (``top_20_eco.rst``) left one tile output over its load limit at sign-off and failed flat
 timing on func setup at SS. Run 22 takes run 21's routed database after its third round and runs
