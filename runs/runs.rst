@@ -277,6 +277,28 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 23
+     - katabatic, tile 8, run 22 after its sixth round, then ECO round 7 (a buffer takes the far
+       load of rt_ready[6]'s wire; pt_valid[5]'s port wire routed again on M6 and M7 guides)
+     - sign-off (recorded)
+     - +11.9 (extracted)
+     - 0
+     - +4.8 (FF); flat timing passes (+5.5 at SS)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_23_eco.rst``
+   * - top 23, first form
+     - katabatic, run 22 after its sixth round, then a round 7 that split two single wires with
+       buffers
+     - sign-off slack, electrical and clocks (not recorded; flat timing -12.8 ps)
+     - +11.9 (extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_23_eco.rst``
    * - top 22
      - katabatic, tile 8, run 21 after its third round, then ECO rounds 4 to 6 (port buffers,
        delay cells, port-net names)

@@ -384,6 +384,99 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     if {$setup >= $port_setup} continue
     lappend port_edits [list $name $load $slow_buffers $setup]
   }
+  # Long wires on short inputs
+  # Past the port, the inputs that flat timing read short on top run 22 were held by single
+  # wires. rt_ready[6]'s port buffer drove 116 um of M7 to the tile's repeater and on to a hub
+  # register beyond it (34.3 ps of wire at SS), and pt_valid[5]'s port buffer reached the old one
+  # over 104 um of M2 to M4 (40.7 ps of wire, 126.6 ps of slew at its end). On each input with
+  # less than the port figure above, every net of its worst setup path whose wire delay to the
+  # path's next pin, read from the arrivals on the extraction, exceeds ECO_WIRE_PS (20 ps unless
+  # set) is taken:
+  # - with other loads on the net, a buffer beside the path's pin, sized by half the net's
+  #   extracted load, takes them, so that the path's wire ends there;
+  # - with none, and less than half of its routed length on M6 and M7, the net is routed again
+  #   on guides on M6 and M7 alone (below, after the global route).
+  # A buffer halfway along a single wire was tried first (top run 23, first form of round 7): on
+  # pt_valid[5] and rt_ready[0] its own 31 to 35 ps outweighed the wire that it saved, and flat
+  # timing fell from -5.7 to -12.8 ps. The edits are read here, before any edit, and made after
+  # the port buffers.
+  set wire_limit 20.0
+  if {[env_var_exists_and_non_empty ECO_WIRE_PS]} {
+    set wire_limit $::env(ECO_WIRE_PS)
+  }
+  proc wire_delay {driver load} {
+    set delay ""
+    foreach edge {rise fall} {
+      set at_load [get_property $load arrival_max_$edge]
+      set at_driver [get_property $driver arrival_max_$edge]
+      if {$at_load eq "" || $at_driver eq ""} continue
+      set step [expr {$at_load - $at_driver}]
+      if {$delay eq "" || $step > $delay} {
+        set delay $step
+      }
+    }
+    if {$delay eq ""} {
+      error "eco: no arrival at [get_full_name $driver] or [get_full_name $load]"
+    }
+    return $delay
+  }
+  # Routed length of a net's wire (database units), in all and on the given layers
+  proc wire_length {net layers} {
+    set all 0
+    set on 0
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return [list 0 0]
+    }
+    set it [odb::dbWirePathItr]
+    $it begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$it getNextPath $path]} {
+      while {[$it getNextShape $shape]} {
+        set s [$shape cget -shape]
+        if {[$s isVia]} continue
+        set box [$s getBox]
+        set length [expr {max([$box dx], [$box dy])}]
+        incr all $length
+        if {[[$s getTechLayer] getName] in $layers} {
+          incr on $length
+        }
+      }
+    }
+    return [list $all $on]
+  }
+  set wire_edits {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [[$bterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[sta::is_clock [sta::find_pin $name]]} continue
+    set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {![llength $paths]} continue
+    set setup [expr {[[lindex $paths 0] slack] * 1e12}]
+    if {$setup >= $port_setup} continue
+    set path_pins [lreverse [[[lindex $paths 0] path] pins]]
+    for {set i 0} {$i + 1 < [llength $path_pins]} {incr i} {
+      set driver [lindex $path_pins $i]
+      set load [lindex $path_pins [expr {$i + 1}]]
+      if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} continue
+      set delay [wire_delay $driver $load]
+      if {$delay <= $wire_limit} continue
+      set load_iterm [sta::sta_to_db_pin $load]
+      set net [$load_iterm getNet]
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $load_iterm && [$iterm isInputSignal]} {
+          lappend others "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      lassign [wire_length $net {M6 M7}] length upper
+      lappend wire_edits [list $name $setup [get_full_name $driver] [get_full_name $load] $delay \
+        [net_load [$net getName]] $others [$net getName] $length $upper]
+    }
+  }
+
   foreach edit $port_edits {
     lassign $edit name load slow_buffers setup
     set bterm [$block findBTerm $name]
@@ -422,6 +515,35 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   puts "eco: [llength $port_edits] inputs under [format %.0f $port_setup] ps of setup slack with a slow port buffer or a long port net;\
     $port_resized port buffers resized, $port_buffers buffers added at ports"
   eco_mark "port buffers"
+
+  set wire_buffers 0
+  set ::eco_promoted {}
+  foreach edit $wire_edits {
+    lassign $edit name setup driver load delay net_load others net_name length upper
+    set dbu [$block getDbUnitsPerMicron]
+    set head [format "eco: %s (setup %.1f ps): %s to %s, %.1f ps of wire on %.1f fF, %.1f um routed, %.1f on M6 and M7;" \
+      $name $setup $driver $load $delay $net_load [expr {$length / double($dbu)}] [expr {$upper / double($dbu)}]]
+    if {[llength $others]} {
+      set stem [free_name eco_wire]
+      puts "$head $stem beside $load takes [join $others {, }]"
+      set pins_taken {}
+      foreach other $others {
+        lappend pins_taken [sta::find_pin $other]
+      }
+      insert_buffer -buffer_cell [output_buffer [expr {$net_load / 2.0}]] -load_pins $pins_taken -buffer_name $stem \
+        -location [buffer_point [sta::sta_to_db_pin [sta::find_pin $load]]]
+      incr wire_buffers
+    } elseif {2 * $upper < $length} {
+      puts "$head routed again on M6 and M7"
+      lappend ::eco_reroute $net_name
+      lappend ::eco_promoted [list $net_name $driver $load]
+    } else {
+      puts "$head left as it is"
+    }
+  }
+  puts "eco: $wire_buffers buffers and [llength $::eco_promoted] nets to M6 and M7 on wires over [format %.0f $wire_limit] ps\
+    of inputs under [format %.0f $port_setup] ps of setup slack"
+  eco_mark "wire buffers"
 
   # Hold
   # Each endpoint short of the margin (ECO_HOLD_MARGIN_PS, 5 ps unless set) gets buffers at its
@@ -840,6 +962,42 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: guides put back on $guides_back nets, with $patches patches for new pins; $new_nets new nets on their own guides"
+
+# Nets taken to M6 and M7 (long wires on short inputs, above)
+# Each gets guides of an L: a stack at the driver's gcell from M1 to M6, a run on M6 along the
+# driver's row to the load's column, a run on M7 down that column, and a stack at the load's gcell
+# from M7 to M1. The tiles block M1 to M5 alone, so both runs may cross them.
+if {![info exists ::eco_promoted]} {
+  set ::eco_promoted {}
+}
+proc gcell_box {point grid_x grid_y die} {
+  lassign $point x y
+  lassign [gcell_span $grid_x $x $x [$die xMax]] x0 x1
+  lassign [gcell_span $grid_y $y $y [$die yMax]] y0 y1
+  return [list $x0 $y0 $x1 $y1]
+}
+foreach item $::eco_promoted {
+  lassign $item name driver load
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name, to be taken to M6 and M7, is gone"
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  lassign [gcell_box [pin_point [sta::sta_to_db_pin [sta::find_pin $driver]]] $grid_x $grid_y $die] dx0 dy0 dx1 dy1
+  lassign [gcell_box [pin_point [sta::sta_to_db_pin [sta::find_pin $load]]] $grid_x $grid_y $die] lx0 ly0 lx1 ly1
+  set stack {M1 M2 M3 M4 M5 M6 M7}
+  for {set i 0} {$i < 6} {incr i} {
+    add_guide $net [lindex $stack $i] [lindex $stack [expr {$i + 1}]] [list $dx0 $dy0 $dx1 $dy1] [expr {$i == 0}]
+    add_guide $net [lindex $stack $i] [lindex $stack [expr {$i + 1}]] [list $lx0 $ly0 $lx1 $ly1] [expr {$i == 0}]
+  }
+  add_guide $net M6 "" [list [expr {min($dx0, $lx0)}] $dy0 [expr {max($dx1, $lx1)}] $dy1] 0
+  add_guide $net M6 M7 [list $lx0 $dy0 $lx1 $dy1] 0
+  add_guide $net M7 "" [list $lx0 [expr {min($dy0, $ly0)}] $lx1 [expr {max($dy1, $ly1)}]] 0
+  add_guide $net M7 "" [list $lx0 $ly0 $lx1 $ly1] 0
+  puts "eco: $name on guides from $driver along M6 and down M7 to $load"
+}
 
 # Detailed route, with the flow's own settings
 # The router's own schedule opens with three passes over every worker of the die, each about

@@ -1,0 +1,184 @@
+Top run 23: long wires on the short inputs, and flat timing met
+================================================================
+
+Top run 22 (``top_22_eco.rst``) left flat timing short by 5.7 ps at SS in func mode, on two inputs
+that cross the L into tile clock gates: ``pt_valid[5]`` into ``u_tile[5]`` and ``rt_ready[6]``
+into ``u_tile[6]``. Both were held by single long wires. Run 23 is run 22's database after its
+sixth round (``5_2_eco_6.odb``) with a seventh round of the ECO stage (``make eco-top``,
+``flow/common/eco.tcl``), at 12 threads, with ``KATABATIC_ECO_FIRST=7`` and
+``KATABATIC_ECO_ROUNDS=7``.
+
+As with run 22, this is not a rebuild: a rebuild from an empty build folder runs rounds 1 to 3
+with every rule of the stage as committed, the one below included.
+
+The wires
+---------
+
+On sign-off's extraction of run 22 (``signoff run`` outputs, OpenSTA at SS with the tile's
+Liberty view), each net of the worst setup path of each input with less than 50 ps of slack, with
+its wire delay (the arrival at the load pin less that at the driver pin):
+
+.. code-block:: text
+
+   pt_valid[5]  +47.4 ps  eco_port_0/Y -> input3026/A    40.7 ps, 20.5 fF, 1 load;
+                          120.6 um routed: 65.0 on M3, 37.0 on M4, 11.9 on M2, 6.7 on M6
+                          slew 126.6 ps at input3026/A, which then takes 40.1 ps
+   rt_ready[6]  +47.3 ps  input3049/Y -> load_slew5254/A 34.3 ps, 34.0 fF, 2 loads;
+                          159.7 um routed, 147.9 on M6 and M7: the wire runs on past the tile's
+                          repeater to wire5253, which feeds the hub's stale counter
+   rt_ready[0]  +46.9 ps  wire5274/Y -> wire5273/A       22.1 ps, 24.4 fF, 1 load;
+                          105.0 um routed, 100.2 on M6 and M7
+
+``pt_valid[5]``'s net keeps the guides that the flow's global route gave the port net before the
+ECO's port buffer took it over: M2 along the band above ``u_tile[7]``, M3 down the east channel,
+M6 into ``input3026``. M3 has about three times M7's resistance per micron (the platform's
+figures, 36 and 12.5 ohm/um).
+
+First form of the rule: a buffer halfway along each wire (discarded)
+--------------------------------------------------------------------
+
+Each net over 20 ps of wire got a buffer: on a net with other loads, a buffer beside the path's
+pin took them; on a single wire, a buffer at the point of the routed wire midway between the
+pins, sized by half the net's load.
+
+.. code-block:: text
+
+   edits          eco_wire_08176 (BUFx4f) at (229.19, 186.05) on pt_valid[5]'s wire, in the east channel
+                  eco_wire_18177 (BUFx4f) beside load_slew5254/A takes wire5253/A (rt_ready[6])
+                  eco_wire_28178 (BUFx4f) at (56.21, 179.31) on rt_ready[0]'s wire, over u_tile[1];
+                  legalized to (56.21, 194.13), in the band above the tile, on the wire's path
+   route          6 nets unwired, 69 routed again of 18,599; 0 markers; 24 minutes at 12 threads
+   own extraction setup +11.9 ps, hold +8.0 ps, no pin over its limits
+
+Judged by ``signoff run --only slack,electrical,clocks --out build/signoff/katabatic_r23_quick
+-j 4`` (not recorded) and ``make flat-timing`` on its outputs:
+
+.. code-block:: text
+
+   sign-off view     setup +11.9 ps, hold +4.8 ps
+                     pt_valid[5] port to tile pin 149.6 -> 156.0 ps: eco_wire_08176 takes 31.4 ps,
+                     the two halves 7.9 and 13.4 ps of wire, input3026 34.9 ps
+                     rt_ready[6] +47.3 -> +72.1 ps
+   flat func SS      setup -12.8 ps, TNS -68.8 ps, 7 endpoints (run 22: -5.7 ps, 4):
+                     rt_ready[0] into u_tile[0]'s queue gates, -12.8 to -7.3 ps
+                     pt_valid[5] into u_tile[5]'s link gate, -12.2 ps
+   flat, the rest    func FF, shift SS and FF pass, as in run 22
+
+On ``rt_ready[6]`` the buffer that takes the far load gained 24.8 ps. On the single wires a
+buffer's own 31 to 35 ps at SS outweighed the wire it saved: a 22 to 41 ps wire loses about half
+its delay when split. The full ``signoff run --record`` started on this database was stopped
+during DRC, and nothing of it was recorded.
+
+The rule as committed
+---------------------
+
+A single wire of the kind above is routed again on M6 and M7 instead of being split, when less
+than half of its routed length lies on them. Its guides are an L: a stack at the driver's gcell
+from M1 to M6, a run on M6 along the driver's row to the load's column, a run down M7, and a stack
+at the load's gcell. The tiles block M1 to M5 only, so both runs may cross them. A net with other
+loads still gets the buffer beside the path's pin. The round was run again from run 22's sixth
+database:
+
+.. code-block:: text
+
+   rt_ready[6]    eco_wire_08176 (BUFx4f) beside load_slew5254/A takes wire5253/A
+   pt_valid[5]    eco_port_0_out routed again on M6 and M7 guides
+   rt_ready[0]    left as it is (100.2 of 105.0 um on M6 and M7)
+   route          3 nets unwired, 63 routed again of 18,597; 0 markers; 24 minutes at 12 threads
+   own extraction setup +11.9 ps, hold +8.0 ps, no pin over its limits
+
+The router left the M6 run of the guides: ``eco_port_0_out`` came out 56.0 um on M7, 36.5 on M4,
+9.5 on M5, 5.0 on M6 and 3.7 on M2 and M3 (run 22: 65.0 on M3, 37.0 on M4). The horizontal part
+along the band above ``u_tile[7]`` went to M4.
+
+Judged as the first form (``--out build/signoff/katabatic_r23b_quick -j 8``, not recorded):
+
+.. code-block:: text
+
+   sign-off view     setup +11.9 ps, hold +4.8 ps
+   flat func SS      setup +5.5 ps, TNS 0 (rt_ready[4] into u_tile[4]'s queue gate); hold +18.5 ps
+   flat func FF      setup +197.0 ps, hold +3.7 ps
+   flat shift SS     setup +177.1 ps, hold +18.5 ps
+   flat shift FF     setup +478.5 ps, hold +3.7 ps
+
+Sign-off
+--------
+
+Full ``signoff run signoff/katabatic.toml --record --out build/signoff/katabatic_r23 -j 8`` on the
+round's final database (the final stage took 4 minutes, sign-off 29, 25 of them in DRC):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+           output_setup/func/SS  +11.9 ps  u_tile[0]/rt_valid to rt_valid[0]
+           setup/func/SS         +41.5 ps  (register to register, context unit)
+           hold/func/FF           +6.6 ps  scan_in[23] to u_tile[5]/scan_in[3]
+           hold/shift/FF          +4.8 ps  the same path
+   PASS  electrical   13 of 13 items passed
+           capacitance/func/SS   worst u_tile[0]/rt_mask[5] 11.79 fF (at most 13.13), 0 pins over
+           slew/func/SS          worst input2232/A 319.8 ps (at most 320), 0 pins over
+   PASS  clocks       port registers 36.4 ps from the mean at SS (at most 44.4), clock pin slew
+                      21.1 ps at TT (at most 60)
+   PASS  drc (258 rules, 192 of 960 windows, 1,515 s), lvs, routing, ir (1.33% VDD, 1.24% VSS),
+         power (93.69 mW), structure, gatesim, mutants, bench, coverage, sdc, exceptions,
+         constrained, equiv, crossings, corners, parasitics, grid, macros, placement, size, design,
+         goals, faults, lock
+   OPEN  levels       rate_tile: build/signoff/rate_tile/report.json says OPEN
+   figures: setup_slack_ns=0.011901 hold_slack_ns=0.004823 power_mw=93.69 cell_area_um2=1739.1
+            wire_length_um=5.5847e+05
+   SIGNOFF OPEN katabatic (not signed off): 29 passed; open: levels
+
+The figures are run 22's to within 0.1 ps; the one open item is still the tile's ``tool:`` row,
+read by the top's levels check. The tile's sdc check was tried a seventh time (``signoff run
+signoff/rate_tile.toml --only sdc --out build/signoff/rate_tile_sdc7``, tile run 8) after the
+tool's closing notes were revised again, and gave the same two ``driver/*`` items.
+
+The project's own checks on the same databases:
+
+.. code-block:: text
+
+   make flat-timing TOP_SIGNOFF=build/signoff/katabatic_r23
+     flat func SS: setup WNS 0.0055 TNS 0.0000, hold WNS 0.0185 ns: PASS
+     flat func FF: setup WNS 0.1970, hold WNS 0.0037 ns: PASS
+     flat shift SS: setup WNS 0.1771, hold WNS 0.0185 ns: PASS
+     flat shift FF: setup WNS 0.4785, hold WNS 0.0037 ns: PASS
+     flat-timing: PASS
+   make instance-ir             PASS, worst VSS u_tile[4] in west 5, 1.370%
+   make check-targets           channels widest 10.26 um, SLVT 12.2% / 12.1% / 12.2%, utilization
+                                57.7%, bumps: all pass
+   make check-scan-shift-top    35 chains, 27,939 flops, 0 errors: SCAN_SHIFT_TOP PASS
+   scripts/check_connections.tcl on 6_final.odb: 0 faults
+
+Flat timing passes in both modes at SS and FF for the first time. Its worst setup path is now
+``rt_ready[4]`` into ``u_tile[4]``'s rate queue gate (+5.5 ps), then ``cm_epoch[3]`` into the
+context unit (+7.4 ps); its worst hold path, ``u_cost_bcast.cs_cost[17]`` into ``u_tile[0]``'s
+epoch store at FF (+3.7 ps), 2.9 ps under sign-off's worst in func at FF (+6.6 ps, on another
+path), which sees the tile as its view.
+
+On sign-off's extraction (OpenSTA at SS with the tile's view, as above), the worst setup path of
+each input moved as follows: ``pt_valid[5]`` +47.4 to +69.7 ps, ``rt_ready[6]`` +47.3 to
++72.1 ps; ``rt_ready[0]`` stays at +46.9 ps, ``rt_ready[4]`` reads +53.5 ps and ``cm_epoch[3]``
++52.1 ps.
+
+The reference, measured again
+-----------------------------
+
+Flat timing and sign-off still differ on the port budgets by the reference of the mean clock
+arrival (``top_22_eco.rst``), so the two do not agree within 10 ps on port-to-tile setup:
+``rt_ready[4]`` reads +53.5 ps at sign-off and +5.5 ps in flat timing, 48 ps apart. The clock
+stage's balance report (``flow/katabatic/balance.tcl``, ``report_balance``) was run on three
+readings of the same tree, in sessions of their own:
+
+.. code-block:: text
+
+   reading (slow corner)                     hub mean   tile registers   offset
+   placement estimate on 5_1_grt.odb          585.5 ps   593.7 ps          +8.2 ps
+   extraction of 5_2_eco_6.odb (its SPEF)     562.0      591.3            +29.3
+   (fast corner)                              338.4 / 328.3   351.4 / 352.0   +13.0 / +23.7
+
+The estimate that the clock stage balances on reads the hub's register tree 23.5 ps slower than
+its extraction at the slow corner and 10.1 ps at the fast one, while it reads the tile registers
+within 2.4 ps. A reading on the global route's wires was tried as well and could not be made:
+``read_guides`` loads a stored route for routing only (``GRT-0008 The read_guides command does not
+allow parasitics estimation from the guides file``). The balance therefore has to be judged on the
+extraction of a routed run, and a full top run is needed to fix it at the clock stage.
