@@ -9,8 +9,8 @@ clocks, resets and test pins enter on the west edge. The ports and their protoco
 in the interface document, and the floorplan, clocking and budgets in the plan.
 
 The outline below is the one fixed at freeze. The power, drop and sign-off figures are those of
-top run 22, routed at that outline, and of tile run 8; the idle figure is the hand-off's estimate
-on top run 22. They are replaced by the figures of the release run.
+top run 23, routed at that outline, and of tile run 8; the idle figure is the hand-off's estimate
+on top run 23. They are replaced by the figures of the release run.
 
 Outline
 -------
@@ -91,16 +91,16 @@ splits each figure between the hub and the tiles.
      - Power per rail
      - Current per rail
      - Leakage
-   * - peak (sign-off workload, top run 22)
+   * - peak (sign-off workload, top run 23)
      - 93.7 mW (85.0 mW in the eight tiles)
      - 133.8 mA
      - 0.33 mW (0.032 mW in the top's own cells)
-   * - idle (vectorless estimate, clock gates closed, top run 22)
+   * - idle (vectorless estimate, clock gates closed, top run 23)
      - 5.9 mW
      - 8.4 mA
      - 0.50 mW
 
-The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 22)
+The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 23)
 against the top's share of 2.0%, and the tile adds at most 0.329% (2.3 mV, tile run 8) on its own.
 
 Clocks and resets
@@ -276,12 +276,12 @@ each with its size, SHA-256, the commit and the run that made it in ``scripts/ha
 and the run must be named (``HANDOFF_RUN="top run 6"``, for example). The tile gets the same set
 as the top, without the bump map.
 
-The committed manifest lists the views of tile run 8 and top run 22 (41 files). They were written
-from run 22's final database and its sign-off (``HANDOFF_FLOW=`` with
-``HANDOFF_TOP_SIGNOFF=build/signoff/katabatic_r22b``) at ``HANDOFF_THREADS=4`` and read back with
+The committed manifest lists the views of tile run 8 and top run 23 (41 files). They were written
+from run 23's final database and its sign-off (``HANDOFF_FLOW=`` with
+``HANDOFF_TOP_SIGNOFF=build/signoff/katabatic_r23``) at ``HANDOFF_THREADS=4`` and read back with
 ``make handoff-readback``: every read-back of the two levels passes, and OpenSTA on the written
 netlist, SPEF and SDC gives sign-off's worst setup and hold slack to 0.01 ps in both modes at SS,
-TT and FF (top: setup +11.89 ps at SS, hold +6.55 ps at FF in func and +4.80 ps in shift, as
+TT and FF (top: setup +11.90 ps at SS, hold +6.56 ps at FF in func and +4.82 ps in shift, as
 sign-off).
 
 .. list-table::
@@ -343,11 +343,12 @@ Known limitations
 
 - Neither level is signed off. The tile passes every sign-off check but the sdc check's driving
   cell rule, which the tile's stated input transitions replace (``signoff/pending``). The top of
-  top run 22, routed at the outline of freeze, passes every check of its own sign-off and is open
+  top run 23, routed at the outline of freeze, passes every check of its own sign-off and is open
   only on the tile's report: setup +11.9 ps at SS and hold +4.8 ps at FF in both modes, and no pin
-  over its slew or capacitance limit. Flat timing of the top with its tiles misses func setup at
-  SS by 5.7 ps on two inputs that cross the L into the tiles' clock gates (``pt_valid[5]``,
-  ``rt_ready[6]``), against a port-budget reference 44.5 ps later than the hierarchical one. Every
+  over its slew or capacitance limit. Flat timing of the top with its tiles passes in both modes at
+  SS and FF (func setup +5.5 ps at SS, hold +3.7 ps at FF), but reads port-to-tile setup up to
+  48 ps harder than the hierarchical sign-off, from a port-budget reference that lies 44.5 ps
+  later: the mean clock arrival counts the tiles' registers only in the flat netlist. Every
   open item stands in ``signoff/pending`` with its figure.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics are one extraction.
 - The timing models hold no power data. Power is in the power view, where each tile counts with the

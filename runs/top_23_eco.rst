@@ -182,3 +182,13 @@ within 2.4 ps. A reading on the global route's wires was tried as well and could
 ``read_guides`` loads a stored route for routing only (``GRT-0008 The read_guides command does not
 allow parasitics estimation from the guides file``). The balance therefore has to be judged on the
 extraction of a routed run, and a full top run is needed to fix it at the clock stage.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_FLOW= HANDOFF_RUN="top run 23 on tile run 8"
+HANDOFF_TOP_SIGNOFF=build/signoff/katabatic_r23`` wrote the 41 views from run 23's final database
+and its sign-off, with the manifest naming ``dd5d635``. Every read-back passes, and OpenSTA on the
+written netlist, SPEF and SDC gives sign-off's slack at every mode and corner to 0.01 ps (top:
+setup +11.90 ps at SS, hold +6.56 ps in func and +4.82 ps in shift at FF). Power per rail is run
+22's: 93.69 mW at peak, 5.87 mW idle.
