@@ -192,3 +192,50 @@ and its sign-off, with the manifest naming ``dd5d635``. Every read-back passes, 
 written netlist, SPEF and SDC gives sign-off's slack at every mode and corner to 0.01 ps (top:
 setup +11.90 ps at SS, hold +6.56 ps in func and +4.82 ps in shift at FF). Power per rail is run
 22's: 93.69 mW at peak, 5.87 mW idle.
+
+Trial: the hub's register tree balanced at the clock stage
+----------------------------------------------------------
+
+Since the estimate reads the hub's tree 23.5 ps slower than its extraction and the tile registers
+nearly as extracted, the clock stage can aim the estimate that much later. A trial took run 17's
+placed database (the one that runs 21 to 23 grew from) through the clock stage, global route and
+detailed route in a build folder of its own (``build/katabatic_bal``, ``NUM_CORES=8``, the ORFS
+targets ``do-4_1_cts do-4_cts``, ``do-5_1_grt`` with the flow's ``post_grt_repair.tcl``, and
+``do-5_2_route``), with a copy of ``flow/katabatic/clock.tcl`` that ran the procedure now committed
+as ``balance_hub_root`` (``flow/katabatic/balance.tcl``) at a calibration of 23.5 ps: after the
+tiles' balance, BUFx2 cells go in ahead of the register tree's root
+(``clkbuf_regs_0_core_clk``) until the estimate reads the hub's mean at least 18.5 ps (23.5 less a
+5 ps tolerance) after the tile registers, at SS.
+
+.. code-block:: text
+
+   clock stage        tiles balanced: hub 588.2 ps, tile registers 590.5 ps (+2.3)
+                      1 buffer: -9.0 ps; 2 buffers: -19.7 ps, stop; each moved the mean 11 ps
+                      after repair: setup -30.9 ps, hold +6.7 ps (estimate; 4 hold buffers)
+   global route       0 overflow; 103 hold buffers; setup -45.7 ps, TNS -164.7 ps, hold
+                      +15.0 ps (the flow's estimate)
+   detailed route     0 markers, 34 minutes at 8 threads, 18.8 GB peak; 546,561 um, 175,487 vias
+
+Read on its own extraction (``extract_parasitics`` in a session of its own, then
+``report_balance`` and the slacks in func mode), against run 21's routed database before its ECO
+(``5_2_route_drt.odb`` and its first round's extraction), which had the same placement:
+
+.. code-block:: text
+
+                                  run 21, routed      trial, routed
+   hub mean (SS)                  562.0 ps            584.0 ps
+   tile registers (SS)            591.3 ps            583.1 ps
+   tile registers less hub        +29.4 ps (SS)       -0.9 ps (SS)
+                                  +23.7 ps (FF)       +6.9 ps (FF)
+   setup, worst                   -25.5 ps, 1 path    +0.6 ps (rt_valid[1] output)
+   hold, worst                    -18.1 ps            -36.6 ps (u_ctx_unit.phase_q[0])
+   hold paths under 0 / -10 ps    22 / 0 at SS        40 / 17 at SS
+                                  174 / 12 at FF      319 / 24 at FF
+
+The routed hub now meets the tiles' registers within 1 ps at SS, where the flat reference and the
+hierarchical one were 29 ps apart, and setup before any ECO is met. The cost is hold inside the
+hub: the context unit's registers, on branches behind the root and beside it, miss by up to
+36.6 ps, which the ECO's hold buffers would have to take. The trial was not taken through the
+ECO, the final stage or sign-off, so it is no result of the flow; the step is committed off
+(``KATABATIC_HUB_CALIB_PS`` empty in ``flow/katabatic/backend.mk``), and the next full top run is
+to set it and judge the ECO's hold repair on it.
