@@ -235,7 +235,28 @@ Read on its own extraction (``extract_parasitics`` in a session of its own, then
 The routed hub now meets the tiles' registers within 1 ps at SS, where the flat reference and the
 hierarchical one were 29 ps apart, and setup before any ECO is met. The cost is hold inside the
 hub: the context unit's registers, on branches behind the root and beside it, miss by up to
-36.6 ps, which the ECO's hold buffers would have to take. The trial was not taken through the
-ECO, the final stage or sign-off, so it is no result of the flow; the step is committed off
-(``KATABATIC_HUB_CALIB_PS`` empty in ``flow/katabatic/backend.mk``), and the next full top run is
-to set it and judge the ECO's hold repair on it.
+36.6 ps, which the ECO's hold buffers would have to take.
+
+The ECO stage's first round as committed (``eco_rounds.sh`` with first and last round 1, 8
+threads) was then run on the trial's routed database, against run 21's first round on its own:
+
+.. code-block:: text
+
+                             run 21, round 1                  trial, round 1
+   before (own extraction)   setup -23.4 ps, hold -16.7 ps    setup +2.9 ps, hold -34.7 ps
+   edits                     803 limit buffers, 411 hold      807 limit buffers, 603 hold
+                             buffers, none left short         buffers, 10 endpoints left short
+                                                              (context unit, up to -18.7 ps,
+                                                              held by setup); 2 port buffers,
+                                                              4 resized, 2 wire buffers
+   route                     32 minutes, 0 markers            36 minutes (incremental global
+                                                              route 33), 0 markers
+   after (own extraction)    setup +14.1 ps, hold +5.3 ps     setup -18.8 ps, hold -18.6 ps;
+                                                              7 pins over their capacitance
+                                                              limit, 8 over their slew limit
+
+One round leaves the trial behind run 21: hold inside the context unit is held by setup on the
+same paths, and the round's edits cost setup. The trial stops here, and is no result of the flow.
+The step is committed off (``KATABATIC_HUB_CALIB_PS`` empty in ``flow/katabatic/backend.mk``).
+A full top run with it set needs the context unit's hold fixed at the clock stage, where both
+branches can still move, rather than by the ECO's buffers.
