@@ -260,3 +260,49 @@ same paths, and the round's edits cost setup. The trial stops here, and is no re
 The step is committed off (``KATABATIC_HUB_CALIB_PS`` empty in ``flow/katabatic/backend.mk``).
 A full top run with it set needs the context unit's hold fixed at the clock stage, where both
 branches can still move, rather than by the ECO's buffers.
+
+Second trial: the tiles aimed ahead of the hub instead
+-----------------------------------------------------
+
+The first trial moved the hub's tree and so moved the context unit's registers against their
+neighbours. The same calibration can be taken on the other side: ``balance_tiles`` aims each
+tile's clock pin at the hub's estimated mean less the view's insertion delay and less the
+calibration, so that the tiles take fewer delay buffers and the hub's tree stays as the builder
+left it. ``balance_hub_root`` is dropped, and ``KATABATIC_HUB_CALIB_PS`` now feeds
+``balance_tiles`` (``flow/katabatic/clock.tcl``). The trial took the same placed database as the
+first (run 17's ``3_place.odb``, SHA-1 ``f7efb1cb``) through the committed clock stage at 23.5 ps,
+the flow's global route with ``post_grt_repair.tcl`` and detailed route, in a build folder of its
+own (``build/katabatic_tcal``, ``NUM_CORES=6``).
+
+.. code-block:: text
+
+   clock stage        before the tiles' balance: hub 588.1 ps, tile registers 555.5 ps (-32.6)
+                      7 delay buffers on tile clock pins (run 21 and the first trial: 20)
+                      after: hub 588.2, tile registers 562.6 ps (-25.6; aim -23.5)
+                      after repair: setup -18.4 ps, TNS -57.2 ps, hold +1.9 ps (estimate)
+   global route       0 overflow (17.1% usage); 12 hold buffers; setup -44.1 ps, hold +15.0 ps
+                      (the flow's estimate; first trial -45.4 and +14.5 ps)
+   detailed route     0 markers, 2,371 s at 6 threads, 18.0 GB peak; 545,436 um, 169,726 vias
+
+Read on its own extraction, as the first trial was:
+
+.. code-block:: text
+
+                                  run 21, routed      first trial         second trial
+   hub mean (SS)                  562.0 ps            584.0 ps            561.4 ps
+   tile registers (SS)            591.3 ps            583.1 ps            549.8 ps
+   tile registers less hub        +29.4 ps (SS)       -0.9 ps (SS)        -11.6 ps (SS)
+                                  +23.7 ps (FF)       +6.9 ps (FF)        +2.5 ps (FF)
+   setup, worst                   -25.5 ps            +0.6 ps             +4.3 ps
+                                                                          (u_tile[6]/rt_ready)
+   hold, worst                    -18.1 ps            -36.6 ps            -8.0 ps (u_ctx_unit
+                                                                          .g_context[2].bins_q[1])
+   hold paths under 0 / -10 ps    22 / 0 at SS        40 / 17 at SS       0 / 0 at SS
+                                  174 / 12 at FF      319 / 24 at FF      30 / 0 at FF
+
+The hub's mean is where run 21's was (561.4 against 562.0 ps), so its tree is unchanged, and the
+hold misses inside the context unit are the smallest of the three. The tile registers now come
+11.6 ps ahead of the hub at SS: the extraction reads the tile clock pins 11 to 15 ps earlier than
+the estimate with fewer delay buffers on them, where with run 21's twenty it read them within
+2.4 ps. The step is taken into the flow at 23.5 ps, the value tried; the full top run from it is
+top run 24 (``runs/top_24_release.rst``).

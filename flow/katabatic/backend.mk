@@ -8,12 +8,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(KATABATIC_FLOW)/off_tiles.tcl
 export POST_CTS_TCL = $(KATABATIC_FLOW)/clock.tcl
 export KATABATIC_MODE_SDC = $(KATABATIC_ROOT)/constraints/katabatic_func.sdc
-# The hub's register tree is balanced to the tiles on placement estimates, which read it 23.5 ps
-# slower at SS than its extraction (top run 22). Set to 23.5, the clock stage delays the tree's root
-# by that much more (balance.tcl, balance_hub_root); top run 23's trial, routed, then read the hub's
-# mean 0.9 ps from the tile registers (run 22: 29.4 ps), and left more hold misses for the ECO.
-# Set here, not on make's command line, so that the clock stage's inputs change with it.
-export KATABATIC_HUB_CALIB_PS =
+# The tiles' clock pins are balanced to the hub's register tree on placement estimates, which read
+# that tree 23.5 ps slower at SS than its extraction (top run 22), so that the routed tile registers
+# sat 29 ps after the hub's. The clock stage aims the tile registers this much ahead of the hub's
+# estimated mean (balance.tcl, balance_tiles): the tiles' pins take fewer delay buffers and the hub's
+# own tree is left as built. Top run 23's second trial, routed at 23.5 ps, read the tile registers
+# 11.6 ps ahead of the hub at SS and 2.5 ps after it at FF, with setup +4.3 ps and hold -8.0 ps
+# before any ECO (run 21: -25.5 and -18.1 ps). Set here, not on make's command line, so that the
+# clock stage's inputs change with it.
+export KATABATIC_HUB_CALIB_PS = 23.5
 
 # Timing repair
 # Hold is repaired to 15 ps at the fast corner. Top run 14 (clock wires modelled on M7) met

@@ -72,9 +72,14 @@ proc report_balance {} {
 
 # The tree builder overshoots the hub when it allows for the tiles' insertion delay, so each
 # tile's clock pin is delayed by buffers until it sits within a buffer of the slow corner's
-# target, the hub's mean less the view's insertion delay.
-proc balance_tiles {buffer_cell tolerance rounds} {
-  set insertion [tile_insertion $::env(KATABATIC_VIEWS)/rate_tile_slow.lib]
+# target, the hub's mean less the view's insertion delay and less a calibration (ps). The
+# calibration is how much slower the placement estimate reads the hub's register tree than its
+# extraction does: on top run 22, 23.5 ps at SS (585.5 against 562.0 ps) while the tile
+# registers read within 2.4 ps, so that with no calibration the routed tile registers sat 29 ps
+# after the hub's mean. With it, the tile pins take fewer delay buffers and the hub's own tree is
+# left as built.
+proc balance_tiles {buffer_cell tolerance rounds {calib 0.0}} {
+  set insertion [expr {[tile_insertion $::env(KATABATIC_VIEWS)/rate_tile_slow.lib] + $calib}]
   set block [ord::get_db_block]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -142,34 +147,4 @@ proc balance_register_tree {mux_inst buffer_cell tolerance limit} {
     estimate_parasitics -placement
   }
   utl::info FLW 905 "balance: $added delay buffers at the register tree's root"
-}
-
-# The hub's register tree, routed, comes out faster than the placement estimate that the tree is
-# balanced on: on top run 22 the estimate read the hub's mean 23.5 ps later than its extraction at
-# SS (585.5 against 562.0 ps), and the tile registers within 2.4 ps, so the tiles' registers sat
-# 29 ps after the hub's and flat timing's port-budget reference 44.5 ps after sign-off's
-# (runs/top_23_eco.rst). With a calibration (ps), delay buffers go in ahead of the register
-# tree's root until the estimate reads the hub's mean that much after the tile registers, at SS.
-# Each BUFx2 moved the estimated mean about 11 ps on top run 23's trial.
-proc balance_hub_root {root calib buffer_cell tolerance limit} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $root]
-  if {$inst eq "NULL"} {
-    error "balance: no hub register tree root $root"
-  }
-  set location [$inst getLocation]
-  set x [expr {[lindex $location 0] / double([$block getDefUnits])}]
-  set y [expr {[lindex $location 1] / double([$block getDefUnits])}]
-  set added 0
-  while {$added < $limit} {
-    set offset [report_balance]
-    puts [format "  hub root %d buffers: tile registers less the hub's mean %+.1f ps, aim %+.1f ps" \
-      $added $offset [expr {-$calib}]]
-    if {$offset <= -$calib + $tolerance} break
-    insert_buffer -buffer_cell $buffer_cell -load_pins [list [get_pins $root/A]] -buffer_name hub_clk_delay_$added \
-      -net_name hub_clk_delay_net_$added -location [list $x $y]
-    incr added
-    estimate_parasitics -placement
-  }
-  utl::info FLW 906 "balance: $added delay buffers at the hub register tree's root"
 }

@@ -8,12 +8,11 @@ source $::env(KATABATIC_FLOW)/balance.tcl
 
 estimate_parasitics -placement
 report_balance
-balance_tiles BUFx2_ASAP7_75t_L 10 4
+# KATABATIC_HUB_CALIB_PS (backend.mk) aims the tile registers that much ahead of the hub's
+# estimated mean; empty, at it.
+set hub_calib [expr {[env_var_exists_and_non_empty KATABATIC_HUB_CALIB_PS] ? $::env(KATABATIC_HUB_CALIB_PS) : 0.0}]
+balance_tiles BUFx2_ASAP7_75t_L 10 4 $hub_calib
 report_balance
-# Off unless backend.mk sets KATABATIC_HUB_CALIB_PS (runs/top_23_eco.rst, the trial)
-if {[env_var_exists_and_non_empty KATABATIC_HUB_CALIB_PS]} {
-  balance_hub_root clkbuf_regs_0_core_clk $::env(KATABATIC_HUB_CALIB_PS) BUFx2_ASAP7_75t_L 5 6
-}
 balance_register_tree u_clk_rst.u_reg_clock_mux.u_mux BUFx2_ASAP7_75t_L 10 48
 
 # Setup first with the flow's cells. Hold then may also take the kit's delay cells (HB*xp67),
