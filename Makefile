@@ -314,13 +314,16 @@ instance-ir:
 # lines are printed at the end.
 SIGNOFF_TILE_OUT ?= build/signoff/rate_tile
 SIGNOFF_TOP_OUT ?= build/signoff/katabatic
+# The sign-off runs write their figures to runs/signoff.csv, which signoff run --release and CI
+# compare with; SIGNOFF_RECORD= leaves the record as it is.
+SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff
 
 signoff: handoff-tile final-top
 	@status=0; \
-	signoff run signoff/rate_tile.toml --out $(SIGNOFF_TILE_OUT) -j $(SIGNOFF_CORES) > build/signoff_rate_tile.log 2>&1 || status=1; \
-	signoff run signoff/katabatic.toml --out $(SIGNOFF_TOP_OUT) -j $(SIGNOFF_CORES) > build/signoff_katabatic.log 2>&1 || status=1; \
+	signoff run signoff/rate_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TILE_OUT) -j $(SIGNOFF_CORES) > build/signoff_rate_tile.log 2>&1 || status=1; \
+	signoff run signoff/katabatic.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT) -j $(SIGNOFF_CORES) > build/signoff_katabatic.log 2>&1 || status=1; \
 	for check in check-reset-x check-scan-shift-top check-targets flat-timing instance-ir; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
