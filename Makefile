@@ -154,6 +154,7 @@ ci-early: ci-tile synth-top
 
 ci-own: ci-tile
 	$(MAKE) --no-print-directory check-connections-cases
+	$(MAKE) --no-print-directory check-port-agreement-cases
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-tile-boundary
 	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
@@ -285,7 +286,7 @@ IR_CELL_POWER ?= $(wildcard $(TOP_SIGNOFF)/power/instances.tsv)
 IR_WORK ?= build/instance_ir
 OWN_THREADS ?= 4
 
-.PHONY: flat-timing instance-ir
+.PHONY: flat-timing port-agreement check-port-agreement-cases instance-ir
 
 # One session for each mode and corner, since the kit's SS and FF libraries share cell names
 flat-timing:
@@ -302,6 +303,40 @@ flat-timing:
 	  grep -qx "flat $$mode $$corner: .*: PASS" $$out/flat.log || status=1; \
 	done; done; \
 	echo "flat-timing: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status
+
+# The hierarchical reading of each top port (the tiles as their Liberty views, as sign-off reads
+# them) against flat timing's, which must have run: within PORT_AGREEMENT_PS on every port.
+PORT_WORK ?= build/port_agreement
+PORT_AGREEMENT_PS ?= 10
+
+port-agreement:
+	@rm -rf $(PORT_WORK)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  out=$(PORT_WORK)/$$mode/$$corner; mkdir -p $$out; \
+	  liberty='$(call katabatic_libs,WC)'; view=slow; \
+	  test $$corner = SS || { liberty='$(call katabatic_libs,BC)'; view=fast; }; \
+	  VIEW=hier MODE=$$mode CORNER=$$corner LIBERTY="$$liberty" OUT=$$out LIMITS=$(FLAT_LIMITS) \
+	    TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) TILE_LIB=$(TILE_VIEWS)/rate_tile_$$view.lib \
+	    timeout 3600 sta -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$out/hier.log 2>&1; \
+	  grep -E '^(netlist|annotated|FAIL|Error|hier )' $$out/hier.log; \
+	  test -s $$out/ports.tsv || { echo "port-agreement $$mode $$corner: no ports.tsv, see $$out/hier.log"; status=1; continue; }; \
+	  echo "port-agreement $$mode $$corner:"; \
+	  python3 scripts/port_agreement.py $(FLAT_WORK)/$$mode/$$corner/ports.tsv $$out/ports.tsv $(PORT_AGREEMENT_PS) \
+	    | tee $$out/agreement.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
+	done; done; \
+	echo "port-agreement: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status
+
+# The comparison on written cases (tests/cases/port_agreement): one within the limit, one 48 ps
+# apart, one that cannot be read.
+check-port-agreement-cases:
+	@dir=tests/cases/port_agreement; \
+	python3 scripts/port_agreement.py $$dir/flat_near.tsv $$dir/hier.tsv 10 > /dev/null \
+	  || { echo "check-port-agreement-cases: the near case failed"; exit 1; }; \
+	python3 scripts/port_agreement.py $$dir/flat_far.tsv $$dir/hier.tsv 10 > /dev/null; rc=$$?; \
+	test $$rc = 1 || { echo "check-port-agreement-cases: the far case gave $$rc, not 1"; exit 1; }; \
+	python3 scripts/port_agreement.py $$dir/flat_damaged.tsv $$dir/hier.tsv 10 > /dev/null 2>&1; rc=$$?; \
+	test $$rc = 2 || { echo "check-port-agreement-cases: the damaged case gave $$rc, not 2"; exit 1; }; \
+	echo "check-port-agreement-cases: near passes, far fails, damaged cannot be read"
 
 instance-ir:
 	@rm -rf $(IR_WORK) && mkdir -p $(IR_WORK)
@@ -324,7 +359,7 @@ signoff: handoff-tile final-top
 	@status=0; \
 	signoff run signoff/rate_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TILE_OUT) -j $(SIGNOFF_CORES) > build/signoff_rate_tile.log 2>&1 || status=1; \
 	signoff run signoff/katabatic.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT) -j $(SIGNOFF_CORES) > build/signoff_katabatic.log 2>&1 || status=1; \
-	for check in check-reset-x check-scan-shift-top check-targets flat-timing instance-ir; do \
+	for check in check-reset-x check-scan-shift-top check-targets flat-timing port-agreement instance-ir; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_ODB=$(TILE_RESULTS)/6_final.odb || { echo "signoff: check-scan-shift-tile failed"; status=1; }; \

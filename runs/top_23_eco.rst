@@ -306,3 +306,24 @@ hold misses inside the context unit are the smallest of the three. The tile regi
 the estimate with fewer delay buffers on them, where with run 21's twenty it read them within
 2.4 ps. The step is taken into the flow at 23.5 ps, the value tried; the full top run from it is
 top run 24 (``runs/top_24_release.rst``).
+
+Port agreement on run 23
+------------------------
+
+``make port-agreement`` (``scripts/port_agreement.py``) reads each top port's worst setup and hold
+slack twice, in flat timing and with the tiles as their Liberty views as sign-off reads them, and
+compares the two. On run 23's recorded sign-off outputs (``TOP_SIGNOFF=build/signoff/katabatic_r23``,
+``OWN_THREADS=2``) the hierarchical reading gave sign-off's own worst slacks (func setup +11.9 ps at
+SS), and the check failed in every mode and corner:
+
+.. code-block:: text
+
+   mode/corner   ports over 10 ps     largest setup difference        largest hold difference
+                 (setup / hold)       (flat less hierarchical)
+   func SS       4,210 / 3,899        rt_index[47]  +64.4 ps          rt_valid[6]   -108.9 ps
+   func FF       3,837 / 3,572        rt_index[55]  +33.4 ps          rt_valid[1]    -55.6 ps
+   shift SS      4,352 / 3,973        scan_out[19]  +64.2 ps          rt_valid[3]   -109.5 ps
+   shift FF      3,985 / 3,659        scan_out[19]  +34.9 ps          rt_valid[3]    -57.0 ps
+
+``rt_ready[4]`` reads +5.5 ps flat and +53.5 ps hierarchical at SS, the 48 ps of the record above.
+Nearly every port's budget moves with the reference, which the flat netlist takes 44.5 ps later.

@@ -1,7 +1,13 @@
-# Flat timing of katabatic with its eight rate_tile netlists, one mode and corner per session
+# Flat timing of katabatic with its eight rate_tile netlists, one mode and corner per session.
+# With VIEW=hier the tiles are their Liberty views (TILE_LIB), as the hierarchical sign-off
+# reads them, so that both readings of each top port can be compared (scripts/port_agreement.py).
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set mode $::env(MODE)
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "flat"}]
+if {$view ni {flat hier}} {
+  error "VIEW is $view, not flat or hier"
+}
 set corner $::env(CORNER)
 set out [file normalize $::env(OUT)]
 set limits_file [file normalize $::env(LIMITS)]
@@ -61,8 +67,14 @@ foreach library $::env(LIBERTY) {
 # Netlists
 set tile_netlist $::env(TILE_SIGNOFF)/layout/final.v
 set top_netlist $::env(TOP_SIGNOFF)/layout/final.v
+if {$view eq "hier"} {
+  quietly liberty {read_liberty $::env(TILE_LIB)}
+  set tile_netlist $::env(TILE_LIB)
+}
 quietly netlist {
-  read_verilog $tile_netlist
+  if {$view eq "flat"} {
+    read_verilog $tile_netlist
+  }
   read_verilog $top_netlist
   link_design -no_black_boxes katabatic
 }
@@ -73,7 +85,9 @@ if {[llength $tiles] != 8} {
 set children [[sta::find_instance [lindex $tiles 0]] child_iterator]
 set empty [expr {![$children has_next]}]
 $children finish
-if {$empty} {
+if {$view eq "hier" && !$empty} {
+  error "netlist: [lindex $tiles 0] has cells inside, so it is not the view $tile_netlist"
+} elseif {$view eq "flat" && $empty} {
   error "netlist: [lindex $tiles 0] is empty, so $tile_netlist holds no rate_tile"
 }
 puts "netlist: [llength [sta::network_leaf_instances]] cells"
@@ -83,8 +97,10 @@ puts "netlist: [llength [sta::network_leaf_instances]] cells"
 # crosses a tile pin without parasitics on both sides.
 quietly parasitics {
   read_spef $::env(TOP_SIGNOFF)/parasitics/$corner.spef
-  foreach tile $tiles {
-    read_spef -path $tile $::env(TILE_SIGNOFF)/parasitics/$corner.spef
+  if {$view eq "flat"} {
+    foreach tile $tiles {
+      read_spef -path $tile $::env(TILE_SIGNOFF)/parasitics/$corner.spef
+    }
   }
 }
 
@@ -92,7 +108,7 @@ quietly parasitics {
 # A driver counts where its net has a load. Unannotated and partly annotated drivers are listed
 # with one leading space, and the loads that a partly annotated driver misses with two.
 proc level {name} {
-  expr {[regexp {^(u_tile\[\d+\])/} $name -> tile] ? $tile : "top"}
+  expr {$::view eq "flat" && [regexp {^(u_tile\[\d+\])/} $name -> tile] ? $tile : "top"}
 }
 proc loaded {pin} {
   foreach vertex [$pin vertices] {
@@ -107,7 +123,7 @@ proc loaded {pin} {
   }
   return 0
 }
-set levels [concat top $tiles]
+set levels [expr {$view eq "flat" ? [concat top $tiles] : "top"}]
 foreach name $levels {
   set drivers($name) 0
   set missing($name) 0
@@ -300,5 +316,19 @@ foreach {side word} {max setup min hold} {
     -fields {slew cap fanout} -digits 4 > $out/$word.rpt
 }
 
-puts "flat $mode $corner: [join $summary {, }] ns: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+# Each data port's worst slack, for the comparison of the flat and the hierarchical reading
+set file [open $out/ports.tsv w]
+puts $file "port\tdirection\tsetup_ns\thold_ns"
+foreach port [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]] {
+  set pin [sta::find_pin $port]
+  set values {}
+  foreach property {slack_max slack_min} {
+    set value [get_property $pin $property]
+    lappend values [expr {$value eq "" || abs($value) >= 1e20 ? "-" : [format %.4f $value]}]
+  }
+  puts $file [join [list $port [get_property $pin direction] {*}$values] \t]
+}
+close $file
+
+puts "$view $mode $corner: [join $summary {, }] ns: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 exit [expr {[llength $failures] > 0}]
