@@ -305,7 +305,9 @@ flat-timing:
 	echo "flat-timing: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status
 
 # The hierarchical reading of each top port (the tiles as their Liberty views, as sign-off reads
-# them) against flat timing's, which must have run: within PORT_AGREEMENT_PS on every port.
+# them) against flat timing's, which must have run: setup within PORT_AGREEMENT_PS on every port.
+# Hold is printed and not bounded: the views' clocked output arcs are the late path, which the
+# timer uses for hold too (scripts/port_agreement.py), and flat timing is the hold check.
 PORT_WORK ?= build/port_agreement
 PORT_AGREEMENT_PS ?= 10
 
@@ -321,7 +323,7 @@ port-agreement:
 	  grep -E '^(netlist|annotated|FAIL|Error|hier )' $$out/hier.log; \
 	  test -s $$out/ports.tsv || { echo "port-agreement $$mode $$corner: no ports.tsv, see $$out/hier.log"; status=1; continue; }; \
 	  echo "port-agreement $$mode $$corner:"; \
-	  python3 scripts/port_agreement.py $(FLAT_WORK)/$$mode/$$corner/ports.tsv $$out/ports.tsv $(PORT_AGREEMENT_PS) \
+	  python3 scripts/port_agreement.py $(FLAT_WORK)/$$mode/$$corner/ports.tsv $$out/ports.tsv $(PORT_AGREEMENT_PS) setup \
 	    | tee $$out/agreement.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
 	done; done; \
 	echo "port-agreement: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status
@@ -332,7 +334,7 @@ check-port-agreement-cases:
 	@dir=tests/cases/port_agreement; \
 	python3 scripts/port_agreement.py $$dir/flat_near.tsv $$dir/hier.tsv 10 > /dev/null \
 	  || { echo "check-port-agreement-cases: the near case failed"; exit 1; }; \
-	python3 scripts/port_agreement.py $$dir/flat_far.tsv $$dir/hier.tsv 10 > /dev/null; rc=$$?; \
+	python3 scripts/port_agreement.py $$dir/flat_far.tsv $$dir/hier.tsv 10 setup > /dev/null; rc=$$?; \
 	test $$rc = 1 || { echo "check-port-agreement-cases: the far case gave $$rc, not 1"; exit 1; }; \
 	python3 scripts/port_agreement.py $$dir/flat_damaged.tsv $$dir/hier.tsv 10 > /dev/null 2>&1; rc=$$?; \
 	test $$rc = 2 || { echo "check-port-agreement-cases: the damaged case gave $$rc, not 2"; exit 1; }; \

@@ -350,6 +350,16 @@ Known limitations
   48 ps harder than the hierarchical sign-off, from a port-budget reference that lies 44.5 ps
   later: the mean clock arrival counts the tiles' registers only in the flat netlist. Every
   open item stands in ``signoff/pending`` with its figure.
+- Each clocked output arc of a timing model (the tile's and the top's alike) carries the late
+  path only: OpenSTA's ``write_timing_model`` builds register-to-output arcs from the maximum
+  delay and uses them for hold as well. A hold check at an output read from the model is therefore
+  optimistic by the spread between the late and the early path. On tile run 8 at SS, from the
+  tile's clock pin to ``rt_valid`` in ``u_tile[6]``, the model gives 458.8 ps with the top's early
+  derate of 0.95 (483 ps in the model), and flat timing 387.6 ps with the same derate; on top run 23
+  the hierarchical reading gives hold at the top port ``rt_valid[6]`` +369.9 ps against +261.0 ps
+  in flat timing (func, SS; ``make port-agreement``). Hold at the outputs is judged in flat timing
+  (``make flat-timing``); a chip that reads this block's models for hold at its outputs needs its
+  own margin for that spread.
 - The kit has one set of extraction rules, so the SS, TT and FF parasitics are one extraction.
 - The timing models hold no power data. Power is in the power view, where each tile counts with the
   power of its own sign-off run.

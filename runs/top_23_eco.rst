@@ -327,3 +327,34 @@ SS), and the check failed in every mode and corner:
 
 ``rt_ready[4]`` reads +5.5 ps flat and +53.5 ps hierarchical at SS, the 48 ps of the record above.
 Nearly every port's budget moves with the reference, which the flat netlist takes 44.5 ps later.
+
+The two readings on the second trial
+------------------------------------
+
+``make port-agreement``'s comparison was run on the second trial's routed database before any ECO
+(``build/katabatic_tcal``), with its own extraction standing for sign-off's parasitics (one SPEF for
+both corners, the netlist written from the database without its tap cells) and the tile's sign-off
+outputs of tile run 8, in func mode:
+
+.. code-block:: text
+
+                 ports over 10 ps     largest setup difference        largest hold difference
+                 (setup / hold)       (flat less hierarchical)
+   run 23, SS    4,210 / 3,899        rt_index[47]      +64.4 ps      rt_valid[6]   -108.9 ps
+   trial, SS     1,437 / 3,078        pt_offset[1290]   -28.4 ps      rt_valid[2]    -75.7 ps
+   run 23, FF    3,837 / 3,572        rt_index[55]      +33.4 ps      rt_valid[1]    -55.6 ps
+   trial, FF       434 / 2,399        rt_rate[495]      -18.6 ps      rt_valid[2]    -38.3 ps
+
+Flat timing of the trial read setup -20.5 ps at SS (``rt_ready[6]`` into ``u_tile[6]``'s rate
+queue gates) where the hierarchical reading gave +2.1 ps: the flat reference still lies about
+25 ps later at SS. The clock stage's balance measures the tile registers as the tile pin's arrival
+plus the view's mean insertion delay, and the flat mean over the tiles' own registers, with the
+late derate on their clock tree, lies later than that.
+
+The hold differences do not come from the reference. The tile's Liberty view has one arc from
+``clk`` to each clocked output, and OpenSTA's ``write_timing_model`` builds it from the late path
+(its clocked output arcs are made for ``MinMax::max``), which the top then uses for hold as well:
+on run 23 at SS the view gives 458.8 ps from ``u_tile[6]``'s clock pin to ``rt_valid`` with the
+top's early derate, and flat timing 387.6 ps. For inputs the view's hold check is the largest
+hold margin, so there the hierarchical reading is the harder one (``rt_ready[4]``: +89.7 ps
+against +114.4 ps flat).

@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 """Compare each top port's worst slack in flat timing with the hierarchical reading.
 
-usage: port_agreement.py FLAT_PORTS HIER_PORTS LIMIT_PS
+usage: port_agreement.py FLAT_PORTS HIER_PORTS LIMIT_PS [SIDES]
 
 Both files are the ports.tsv that scripts/flat_timing.tcl writes (VIEW=flat and VIEW=hier) for
 one mode and corner: port, direction, setup and hold slack in ns, '-' where no path is timed.
-The two readings must time the same ports, and agree within LIMIT_PS on each. The largest
+The two readings must time the same ports. Each side in SIDES (setup,hold unless given) must
+agree within LIMIT_PS on every port; the others are compared and printed only. The largest
 differences are printed. Exit 0 when they agree, 1 when a port differs by more than the limit,
 2 when a file can't be read or the two don't list the same ports.
+
+The tile's Liberty view carries the late path in each clocked output arc, which the timer uses
+for hold too, and its largest hold margin at each input, so hold read through the view differs
+from flat timing by the spread between the late and the early path (runs/top_23_eco.rst); make
+port-agreement therefore bounds setup, and prints hold.
 """
 
 import sys
@@ -46,8 +52,12 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
+        return 2
+    bounded = sys.argv[4].split(",") if len(sys.argv) == 5 else ["setup", "hold"]
+    if not bounded or any(side not in ("setup", "hold") for side in bounded):
+        print(f"port-agreement: sides '{sys.argv[4]}' are not setup and hold", file=sys.stderr)
         return 2
     flat_path, hier_path = sys.argv[1], sys.argv[2]
     try:
@@ -82,10 +92,11 @@ def main():
             return 2
         pairs.sort(key=lambda pair: -abs(pair[0]))
         over = [pair for pair in pairs if abs(pair[0]) > limit]
-        print(f"{side}: {len(pairs)} ports, {len(over)} differ by more than {limit:g} ps; largest:")
+        kind = "bounded" if side in bounded else "printed only"
+        print(f"{side} ({kind}): {len(pairs)} ports, {len(over)} differ by more than {limit:g} ps; largest:")
         for difference, port, a, b in pairs[:5]:
             print(f"  {port:24s} flat {a:+9.1f} ps  hierarchical {b:+9.1f} ps  difference {difference:+7.1f} ps")
-        if over:
+        if over and side in bounded:
             status = 1
     return status
 
