@@ -277,6 +277,37 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - -
      - 92,377 bounding box
      - ``top_14_clock_model.rst``
+   * - top 24
+     - katabatic, tile 8, rebuilt from an empty build folder at 3a0be44 (the release candidate,
+       tile calibration 23.5 ps); ECO rounds 1 to 4 recorded
+     - ECO round 4 (stage's own extraction)
+     - -33.5 (u_tile[6]/rt_ready, from round 1's limit buffer)
+     - -33.5
+     - +8.0
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_24_release.rst``
+   * - top 23, second trial
+     - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
+     - detailed route (own extraction, before any ECO)
+     - +4.3
+     - 0
+     - -8.0 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_23_eco.rst``
+   * - top 23, first trial
+     - katabatic, run 17's placement, the hub's register tree delayed 23.5 ps at the clock stage
+     - ECO round 1 (own extraction)
+     - -18.8
+     - -
+     - -18.6
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_23_eco.rst``
    * - top 23
      - katabatic, tile 8, run 22 after its sixth round, then ECO round 7 (a buffer takes the far
        load of rt_ready[6]'s wire; pt_valid[5]'s port wire routed again on M6 and M7 guides)

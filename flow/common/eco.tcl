@@ -518,8 +518,12 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
 
   set wire_buffers 0
   set ::eco_promoted {}
+  # Nets that a wire edit shortens or routes again: their pins' limits are read again in the next
+  # round rather than buffered below on this round's reading.
+  set wire_nets {}
   foreach edit $wire_edits {
     lassign $edit name setup driver load delay net_load others net_name length upper
+    dict set wire_nets $net_name 1
     set dbu [$block getDbUnitsPerMicron]
     set head [format "eco: %s (setup %.1f ps): %s to %s, %.1f ps of wire on %.1f fF, %.1f um routed, %.1f on M6 and M7;" \
       $name $setup $driver $load $delay $net_load [expr {$length / double($dbu)}] [expr {$upper / double($dbu)}]]
@@ -615,6 +619,18 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   # those nets, routed again on M2 to M4 where run 17 had them on M6 and M7, read up to 336 ps
   # of wire (run 19, u_tile[1]/rt_rate[12]: 143 um on M6 and M7 before, 320 um on M2 to M5 after).
   # With a margin (a fraction of the limit, capacitance only), every pin within it is taken too.
+  # A pin on a net that a wire edit above changes is left to the next round: on the first round
+  # of top run 24, rt_ready[6]'s tile pin read 94.4 ps of slew against 80 on a net whose far load
+  # the wire rule moved to a buffer of its own, and a limit buffer at the pin, in the same round,
+  # put 40 ps more on an input with 2.1 ps of setup slack (-33.3 ps after the round).
+  proc on_wire_net {name wire_nets} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      return 0
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    return [expr {$net ne "NULL" && [dict exists $wire_nets [$net getName]]}]
+  }
 
 
   # ECO_CAP_MARGIN holds the loads to a fraction under their limits. Sign-off's extraction and
@@ -630,8 +646,14 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   puts "eco: [llength $capacitance] pins over [format %.0f [expr {100 * (1 - $cap_margin)}]]% of their capacitance limit, [llength $slew] over their slew limit"
   set limit_buffers 0
   set buffered {}
+  set wire_left 0
   foreach row $capacitance {
     lassign $row name limit load
+    if {[on_wire_net $name $wire_nets]} {
+      puts "eco: $name capacitance left to the wire edit on its net"
+      incr wire_left
+      continue
+    }
     set pin [get_pins -quiet $name]
     # Within the margin only a hardened block's output is taken; a cell's, which may be a clock
     # buffer's, is left as the flow sized it.
@@ -648,6 +670,11 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   set slew_short {}
   foreach row $slew {
     lassign $row name limit value
+    if {[on_wire_net $name $wire_nets]} {
+      puts "eco: $name slew left to the wire edit on its net"
+      incr wire_left
+      continue
+    }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       lappend slew_short $name
@@ -681,7 +708,7 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
       incr limit_buffers
     }
   }
-  puts "eco: $limit_buffers buffers on pins over their limits"
+  puts "eco: $limit_buffers buffers on pins over their limits, $wire_left pins left to wire edits"
   eco_mark "limit buffers placed"
 
   # The hold buffers are timed on placement estimates. With the extracted wires alone, a new net
