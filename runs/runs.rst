@@ -279,11 +279,11 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - ``top_14_clock_model.rst``
    * - top 24
      - katabatic, tile 8, rebuilt from an empty build folder at 3a0be44 (the release candidate,
-       tile calibration 23.5 ps); ECO rounds 1 to 4 recorded
-     - ECO round 4 (stage's own extraction)
-     - -33.5 (u_tile[6]/rt_ready, from round 1's limit buffer)
-     - -33.5
-     - +8.0
+       tile calibration 23.5 ps); ECO rounds 1 to 5
+     - final report (ECO round 5: -33.5 on its own extraction)
+     - -30.7 (u_tile[6]/rt_ready, from round 1's limit buffer)
+     - -30.7
+     - +1.9
      - 0
      - 0 router markers
      - 92,377 bounding box

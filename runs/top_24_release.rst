@@ -57,9 +57,14 @@ The ECO's rounds
    round 4   2 limit buffers, 1 hold buffer; 6 nets unwired, 54 routed again
              after: setup -33.5 ps, hold +8.0 ps; 1 pin over capacitance, so round 5 runs
 
-Each of rounds 2 to 4 took about 100 s of edits and global route and 28 to 30 minutes of detailed
-route at 8 threads, with no router marker. Rounds 5 and 6 (the bound), the final stage and the
-sign-off runs of ``make signoff`` are not recorded here.
+   round 5   2 cells added; 4 nets unwired, 47 routed again
+             after: setup -33.5 ps, hold +8.0 ps; no pin over its limits, so the rounds end
+   final     the flow's report with extracted parasitics: setup -30.7 ps (TNS -30.7 ps), hold
+             +1.9 ps; 20,720 cells, 48,914.9 um2 at the top (53.7%)
+
+Each of rounds 2 to 5 took about 100 s of edits and global route and 28 to 30 minutes of detailed
+route at 8 threads, with no router marker. The sign-off runs and own checks of ``make signoff``
+that follow are not recorded here.
 
 The miss on ``rt_ready[6]`` is the round's own. Read on round 1's extraction:
 
