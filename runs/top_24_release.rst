@@ -63,8 +63,23 @@ The ECO's rounds
              +1.9 ps; 20,720 cells, 48,914.9 um2 at the top (53.7%)
 
 Each of rounds 2 to 5 took about 100 s of edits and global route and 28 to 30 minutes of detailed
-route at 8 threads, with no router marker. The sign-off runs and own checks of ``make signoff``
-that follow are not recorded here.
+route at 8 threads, with no router marker.
+
+``make signoff``'s recorded sign-off runs (``signoff run --record``, ``-j 8``, in the clone):
+
+.. code-block:: text
+
+   rate_tile   SIGNOFF OPEN rate_tile (not signed off): 25 passed; open: sdc; not applicable:
+               lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   katabatic   SIGNOFF FAIL katabatic (not signed off): 27 passed; failed: slack; open: levels;
+               not applicable: lock, frozen, antenna, rebuilt, record
+               fail setup/func/SS: -0.033527 ns (at least 0), rt_ready[6] to u_tile[6]/rt_ready;
+               1 of 4728 endpoints miss, by 0.03353 ns in all
+               hold +4.4 ps; electrical, clocks, DRC (1,399 s), LVS, IR and power pass; 92.55 mW
+
+The clone's ``runs/signoff.csv`` from these runs is not taken into the repository, whose record
+stays that of top run 23. The project's own checks that ``make signoff`` runs after them are not
+recorded here.
 
 The miss on ``rt_ready[6]`` is the round's own. Read on round 1's extraction:
 
