@@ -354,16 +354,53 @@ SIGNOFF_TOP_OUT ?= build/signoff/katabatic
 # The sign-off runs write their figures to runs/signoff.csv, which signoff run --release and CI
 # compare with; SIGNOFF_RECORD= leaves the record as it is.
 SIGNOFF_RECORD ?= --record
+# The steps run side by side in three lanes, each step's output in its own log under
+# SIGNOFF_LOGS: the two sign-off runs (the tile's on SIGNOFF_TILE_CORES, the top's on
+# SIGNOFF_CORES), and the checks that read only the final databases (one thread each). The checks
+# that read the sign-off runs' outputs follow them: flat timing then port agreement, beside the
+# instance IR (OWN_THREADS each). On top run 24 in sequence these took 9, 25 and about 35 minutes.
+SIGNOFF_TILE_CORES ?= 4
+SIGNOFF_LOGS ?= build/signoff_logs
+SIGNOFF_COMMAND ?= signoff
+SIGNOFF_DB_CHECKS ?= check-reset-x check-scan-shift-top check-targets check-scan-shift-tile
+SIGNOFF_RUN_CHECKS ?= flat-timing port-agreement
+SIGNOFF_SIDE_CHECKS ?= instance-ir
 
-.PHONY: signoff
+.PHONY: signoff signoff-steps
 
 signoff: handoff-tile final-top
-	@status=0; \
-	signoff run signoff/rate_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TILE_OUT) -j $(SIGNOFF_CORES) > build/signoff_rate_tile.log 2>&1 || status=1; \
-	signoff run signoff/katabatic.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT) -j $(SIGNOFF_CORES) > build/signoff_katabatic.log 2>&1 || status=1; \
-	for check in check-reset-x check-scan-shift-top check-targets flat-timing port-agreement instance-ir; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	@$(MAKE) --no-print-directory signoff-steps
+
+# The steps alone, on the databases that build/ holds. A step's status is its exit code, written
+# beside its log; a step that leaves none failed.
+define signoff_lane
+for step in $(1); do \
+  case $$step in \
+    tile) $(SIGNOFF_COMMAND) run signoff/rate_tile.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TILE_OUT) -j $(SIGNOFF_TILE_CORES) ;; \
+    top) $(SIGNOFF_COMMAND) run signoff/katabatic.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT) -j $(SIGNOFF_CORES) ;; \
+    check-scan-shift-tile) $(MAKE) --no-print-directory $$step SCAN_ODB=$(TILE_RESULTS)/6_final.odb ;; \
+    *) $(MAKE) --no-print-directory $$step ;; \
+  esac > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+  echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+done
+endef
+
+signoff-steps:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: sign-off runs and database checks started $$(date -u +%H:%M)"; \
+	( $(call signoff_lane,tile) ) & \
+	( $(call signoff_lane,top) ) & \
+	( $(call signoff_lane,$(SIGNOFF_DB_CHECKS)) ) & \
+	wait; \
+	echo "signoff: checks on the sign-off outputs started $$(date -u +%H:%M)"; \
+	( $(call signoff_lane,$(SIGNOFF_RUN_CHECKS)) ) & \
+	( $(call signoff_lane,$(SIGNOFF_SIDE_CHECKS)) ) & \
+	wait; \
+	status=0; \
+	for step in tile top $(SIGNOFF_DB_CHECKS) $(SIGNOFF_RUN_CHECKS) $(SIGNOFF_SIDE_CHECKS); do \
+	  rc=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null) || rc=none; \
+	  echo "signoff: $$step exit $$rc, log $(SIGNOFF_LOGS)/$$step.log"; \
+	  test "$$rc" = 0 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_ODB=$(TILE_RESULTS)/6_final.odb || { echo "signoff: check-scan-shift-tile failed"; status=1; }; \
-	tail -n 1 build/signoff_rate_tile.log build/signoff_katabatic.log; \
+	for step in tile top; do echo "signoff: $$step: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1)"; done; \
 	exit $$status
