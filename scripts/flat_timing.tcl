@@ -317,18 +317,58 @@ foreach {side word} {max setup min hold} {
 }
 
 # Each data port's worst slack, for the comparison of the flat and the hierarchical reading
-set file [open $out/ports.tsv w]
-puts $file "port\tdirection\tsetup_ns\thold_ns"
-foreach port [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]] {
-  set pin [sta::find_pin $port]
-  set values {}
-  foreach property {slack_max slack_min} {
-    set value [get_property $pin $property]
-    lappend values [expr {$value eq "" || abs($value) >= 1e20 ? "-" : [format %.4f $value]}]
+proc write_ports {file_name} {
+  set file [open $file_name w]
+  puts $file "port\tdirection\tsetup_ns\thold_ns"
+  foreach port [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_full_name $port}]] {
+    set pin [sta::find_pin $port]
+    set values {}
+    foreach property {slack_max slack_min} {
+      set value [get_property $pin $property]
+      lappend values [expr {$value eq "" || abs($value) >= 1e20 ? "-" : [format %.4f $value]}]
+    }
+    puts $file [join [list $port [get_property $pin direction] {*}$values] \t]
   }
-  puts $file [join [list $port [get_property $pin direction] {*}$values] \t]
+  close $file
+}
+write_ports $out/ports.tsv
+
+# The register that each clock's port budgets are referred to (at_mean_arrival: the one nearest
+# the mean over the registers that the reading sees, the tiles' too in the flat one), and its
+# clock arrival midway between early and late.
+set file [open $out/reference.tsv w]
+puts $file "clock\treference\tarrival_ps"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  set pin $::clock_arrival::chosen($key)
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock]} {
+    error "reference: no arrival of $clock at $label"
+  }
+  set arrival [lindex [dict values [dict get $times $clock]] 0]
+  puts $file [format "%s\t%s\t%.1f" $clock $label [expr {$arrival * 1e12}]]
+  puts [format "$view reference %s: %s at %.1f ps" $clock $label [expr {$arrival * 1e12}]]
 }
 close $file
+
+# The views' own arcs
+# Each view was written under the tile's derates (rate_tile_common.sdc), so its arcs already hold
+# the early or late spread, and the mode SDC derates them again, as sign-off reads them: the
+# clock-to-output arc of u_tile[5]/rt_index[7] read 402.2 ps through the view on top run 23
+# against 383.2 ps through the tile's cells (1.05 times). Sign-off's sdc check refuses a derate
+# under 5% on the views, so the ports are read again with the views' arcs as written, for the
+# comparison with flat timing (ports_views.tsv); sign-off's reading stays in ports.tsv.
+if {$view eq "hier"} {
+  set tile_views [get_lib_cells */rate_tile]
+  if {[llength $tile_views] != 1} {
+    error "views: [llength $tile_views] library cells rate_tile, not one"
+  }
+  set_timing_derate -early -cell_delay 1.0 $tile_views
+  set_timing_derate -late -cell_delay 1.0 $tile_views
+  write_ports $out/ports_views.tsv
+  puts [format "$view $mode $corner, the views' arcs not derated again: setup WNS %.4f, hold WNS %.4f ns" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 puts "$view $mode $corner: [join $summary {, }] ns: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 exit [expr {[llength $failures] > 0}]
