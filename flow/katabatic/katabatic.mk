@@ -7,13 +7,16 @@ KATABATIC_STAGE   := $(KATABATIC_FLOW)/stage.sh
 KATABATIC_THREADS ?= 4
 KATABATIC_RESULTS := $(KATABATIC_BUILD)/results/asap7/katabatic/base
 
-# Tile views. The tile's own hand-off views win once all four are newer than its final
-# database; until then they are written here from its newest database.
+# Tile views. By default (KATABATIC_TILE_VIEWS = handoff) the top reads the tile's own hand-off
+# views, which handoff-tile writes from its final database. With KATABATIC_TILE_VIEWS = database
+# they are written here from the tile's newest database, for trials of the top on a tile that is
+# not finished. The choice was once taken from file dates, and a second make after a fresh
+# build then took the other branch and, through the views' stamp, ran the top from its
+# floorplan again on the same views.
 KATABATIC_TILE_BUILD   := $(CURDIR)/build/rate_tile
 KATABATIC_TILE_BASE    := $(KATABATIC_TILE_BUILD)/results/asap7/rate_tile/base
 KATABATIC_TILE_HANDOFF := $(addprefix $(KATABATIC_TILE_BUILD)/views/,rate_tile.lef rate_tile_slow.lib rate_tile_fast.lib rate_tile_typical.lib)
-KATABATIC_TILE_READY   := $(shell for f in $(KATABATIC_TILE_HANDOFF); do \
-    test -f $$f -a ! $(KATABATIC_TILE_BASE)/6_final.odb -nt $$f || exit 0; done; echo yes)
+KATABATIC_TILE_VIEWS   ?= handoff
 KATABATIC_TILE_ODB  ?= $(firstword $(wildcard $(addprefix $(KATABATIC_TILE_BASE)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 KATABATIC_TILE_SDC  ?= $(CURDIR)/constraints/rate_tile_func.sdc
 KATABATIC_TILE_SDCS := $(KATABATIC_TILE_SDC) $(wildcard $(CURDIR)/constraints/rate_tile_common.sdc)
@@ -59,8 +62,8 @@ synth-top:
 	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/synth $(KATABATIC_SYNTH_IN) -- \
 	    $(KATABATIC_ORFS) do-yosys-canonicalize do-yosys
 
-views-tile:
-ifeq ($(KATABATIC_TILE_READY),yes)
+ifeq ($(KATABATIC_TILE_VIEWS),handoff)
+views-tile: handoff-tile
 	@$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/views $(KATABATIC_TILE_HANDOFF) $(KATABATIC_TILE_BUILD)/views/rate_tile_scan_chains.txt \
 	    $(KATABATIC_FLOW)/routing_abstract.tcl $(KATABATIC_FLOW)/split_views.sh -- \
 	    bash -c 'set -e; mkdir -p $(KATABATIC_VIEWS); \
@@ -68,13 +71,14 @@ ifeq ($(KATABATIC_TILE_READY),yes)
 	        tclsh $(KATABATIC_FLOW)/routing_abstract.tcl $(KATABATIC_VIEWS)/rate_tile.lef $(KATABATIC_VIEWS)/rate_tile.lef; \
 	        $(KATABATIC_FLOW)/split_views.sh $(KATABATIC_VIEWS) $(KATABATIC_ECO_VIEWS); \
 	        echo "tile views: hand-off views of $(KATABATIC_TILE_BASE)/6_final.odb" | tee $(KATABATIC_BUILD)/views.log'
-else
+else ifeq ($(KATABATIC_TILE_VIEWS),database)
+views-tile:
 	@test -n "$(KATABATIC_TILE_ODB)" || { echo "views-tile: no tile database under $(KATABATIC_TILE_BASE)"; exit 1; }
 	@$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/views $(KATABATIC_TILE_ODB) $(KATABATIC_TILE_BASE)/scan_chains.txt \
 	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(CURDIR)/flow/common/pin_limits.tcl $(KATABATIC_FLOW)/routing_abstract.tcl \
 	    $(KATABATIC_FLOW)/split_views.sh -- \
 	    bash -c 'set -e; mkdir -p $(KATABATIC_VIEWS); \
-	        echo "tile views: written from $(KATABATIC_TILE_ODB), the tile has no hand-off views yet" | tee $(KATABATIC_BUILD)/views.log; \
+	        echo "tile views: written from $(KATABATIC_TILE_ODB)" | tee $(KATABATIC_BUILD)/views.log; \
 	        cp $(KATABATIC_TILE_BASE)/scan_chains.txt $(KATABATIC_VIEWS)/rate_tile_scan_chains.txt; \
 	        $(call katabatic_view,lef,); \
 	        tclsh $(KATABATIC_FLOW)/routing_abstract.tcl $(KATABATIC_VIEWS)/rate_tile.lef $(KATABATIC_VIEWS)/rate_tile.lef; \
@@ -82,6 +86,9 @@ else
 	        $(call katabatic_view,fast,$(call katabatic_libs,BC)); \
 	        $(call katabatic_view,typical,$(call katabatic_libs,TC)); \
 	        $(KATABATIC_FLOW)/split_views.sh $(KATABATIC_VIEWS) $(KATABATIC_ECO_VIEWS)'
+else
+views-tile:
+	@echo "views-tile: KATABATIC_TILE_VIEWS is '$(KATABATIC_TILE_VIEWS)', not handoff or database"; exit 1
 endif
 
 floorplan-top: synth-top views-tile
