@@ -866,7 +866,15 @@ foreach net [$block getNets] {
 }
 
 eco_mark "wires of changed nets removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${eco_stem}_congestion.rpt
+# The incremental global route runs a few rip-up passes (ECO_GRT_ITERATIONS) and leaves what
+# overflow stays to the detailed router. Around the tile pins, where the limit buffers go, the
+# routed database leaves the global router little room that it can see: on top run 24's routed
+# database, with round 1's 1,076 new cells (2,142 nets), the router's default of 50 passes took
+# 30 minutes in run 24 and had not ended after 110 minutes with the edits of one buffer less,
+# and 5 passes took 15 minutes and left 15 overflowing gcell edges.
+set grt_iterations [expr {[env_var_exists_and_non_empty ECO_GRT_ITERATIONS] ? $::env(ECO_GRT_ITERATIONS) : 5}]
+global_route -end_incremental -congestion_iterations $grt_iterations -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/${eco_stem}_congestion.rpt
 
 eco_mark "incremental global route"
 
