@@ -350,6 +350,13 @@ Known limitations
   48 ps harder than the hierarchical sign-off, from a port-budget reference that lies 44.5 ps
   later: the mean clock arrival counts the tiles' registers only in the flat netlist. Every
   open item stands in ``signoff/pending`` with its figure.
+- The tile's timing views are written under the tile's own 5% OCV derates, so each arc already
+  holds the early or late spread, and the top's SDC derates them again by 5%, as sign-off's sdc
+  check requires of every derate: at SS the clock-to-output arc of ``u_tile[5]/rt_index[7]`` reads
+  402.2 ps through the view against 383.2 ps through the tile's cells (top run 23). The top's
+  sign-off is therefore up to 5% of each view arc pessimistic at the tiles' clocked outputs.
+  ``make port-agreement`` compares flat timing with the views' arcs as written (the top's derate
+  taken off the views in that reading only), and prints sign-off's reading beside it.
 - Each clocked output arc of a timing model (the tile's and the top's alike) carries the late
   path only: OpenSTA's ``write_timing_model`` builds register-to-output arcs from the maximum
   delay and uses them for hold as well. A hold check at an output read from the model is therefore

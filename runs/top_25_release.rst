@@ -1,0 +1,66 @@
+Top run 25: the release run of 1.0
+==================================
+
+Top run 25 rebuilt both levels from a fresh clone with an empty ``build/``, by
+``make signoff NUM_CORES=8 KATABATIC_THREADS=8 SIGNOFF_CORES=8`` (the README's release
+procedure), with the clock stage's calibration on (``KATABATIC_HUB_CALIB_PS = 23.5``) and the
+ECO's rule from top run 24 (``runs/top_24_release.rst``) that leaves a pin on a net that the
+wire rule changes to the next round.
+
+How the run was made
+--------------------
+
+The clone was made at ``bb3f809`` and started at 09:34 UTC. It was stopped two minutes later,
+in the tile's floorplan, to take ``c1be380``, whose ``make signoff`` runs the sign-off runs and
+the checks side by side; the tile's synthesis was kept by its stamp. The second start, at 09:36,
+ran the tile and the top through detailed routing and began the ECO's first round.
+
+The views that the top read were written from the tile's final database by the top's own views
+stage, the branch that the flow then took when the tile had no hand-off views at the start of
+``make``. ``a416cb1`` later made the choice an explicit setting (``KATABATIC_TILE_VIEWS``, the
+hand-off views by default), since a second ``make`` took the other branch and ran the top from
+its floorplan again; the run was resumed with ``KATABATIC_TILE_VIEWS=database``, which keeps that
+stage's stamp. The views are the same files as the ones that runs 17 to 24 read (``cmp``).
+
+The ECO's first round was stopped in its incremental global route at 11:33, 18 minutes in, and
+the checkout moved to ``07c5c03``, whose incremental global route runs 5 rip-up passes and leaves
+what overflow stays to the detailed router (below). Every stage before the ECO was kept by its
+stamp, and the ECO ran again from its first round on the router's database.
+
+The rebuild repeats the earlier runs exactly up to detailed routing:
+
+.. code-block:: text
+
+   tile 6_final.odb         SHA-1 1ec5774f, the same as tile run 8's
+   top 3_place.odb          SHA-1 f7efb1cb, the same as top run 17's
+   top 4_cts.odb            SHA-1 b93c8f62, the same as top run 24's
+   clock stage              slow: tile registers 25.6 ps ahead of the hub's mean after the
+                            tree's repair, fast: 2.0 ps (estimate)
+   global route             0 overflow, 17.1% usage; setup -44.1 ps, hold +15.0 ps (estimate)
+   detailed route           0 markers, 2,016 s at 8 threads; 545,436 um and 169,726 vias, as
+                            run 24's
+
+The incremental global route
+----------------------------
+
+Run 24's first ECO round spent 30 minutes in its incremental global route, single-threaded.
+With the rule of ``f4f9ef6`` the round makes the same edits less one buffer (810 limit buffers
+against 811, the same 3 port buffers, 1 wire buffer and 261 hold buffers; 2,142 nets to route),
+and on a copy of run 24's routed database that route had not ended after 111 minutes, in the
+router's maze stage (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``,
+``perf``). Its default is 50 rip-up passes and no congestion allowed at the end. A second copy
+with 5 passes and the congestion allowed took 15 minutes and left 15 overflowing gcell edges
+(2 horizontal and 3 vertical at most on one layer):
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              683516         33037            4.83%             0 /  1 /  2
+   M4              509383         29676            5.83%             1 /  0 /  2
+   M5              515816         15526            3.01%             0 /  1 /  1
+   M6             1255346         52402            4.17%             1 /  0 /  7
+   M7             1118101         36714            3.28%             0 /  1 /  3
+   Total          4643103        217027            4.67%             2 /  3 / 15
+
+Run 25's first round, at ``07c5c03``, gave the same report after 17 minutes.
