@@ -64,3 +64,27 @@ with 5 passes and the congestion allowed took 15 minutes and left 15 overflowing
    Total          4643103        217027            4.67%             2 /  3 / 15
 
 Run 25's first round, at ``07c5c03``, gave the same report after 17 minutes.
+
+The ECO's rounds
+----------------
+
+.. code-block:: text
+
+   round 1   before: setup +2.1 ps, hold -6.5 ps (own extraction)
+             3 port buffers added, 2 resized; 1 wire buffer (rt_ready[6]'s far load);
+             810 limit buffers (780 pins over capacitance, 31 over slew; u_tile[6]/rt_ready
+             left to the wire edit on its net); 261 hold buffers
+             1,075 cells added; 2,151 nets unwired, 3,046 routed again; 0 markers
+             1,156 s of edits and incremental global route (5 passes, 15 overflowing edges
+             left), 2,190 s of detailed route at 8 threads
+             after: setup +0.6 ps, hold +7.2 ps; 7 pins over capacitance, none over slew
+   round 2   pt_valid[5] and pt_valid[0]'s port nets routed again on M6/M7 guides; 8 delay cells
+             made smaller; 7 limit buffers, 6 hold buffers; 44 nets unwired, 216 routed again;
+             0 markers; 97 s of edits and global route, 1,864 s of detailed route
+             after: setup +0.3 ps, hold +8.1 ps; no pin over its limits
+   round 3   tile outputs held to 90% of their limits: 45 limit buffers; 90 nets unwired,
+             217 routed again; 0 markers; 99 s of edits and global route, 1,909 s of detailed route
+             after: setup +0.3 ps, hold +7.9 ps; 2 pins over capacitance, so round 4 runs
+   round 4   2 limit buffers, 3 hold buffers; 10 nets unwired, 77 routed again; 0 markers;
+             92 s of edits and global route, 1,757 s of detailed route
+             after: setup +0.3 ps, hold +8.1 ps; 1 pin over capacitance, so round 5 runs
