@@ -88,3 +88,12 @@ The ECO's rounds
    round 4   2 limit buffers, 3 hold buffers; 10 nets unwired, 77 routed again; 0 markers;
              92 s of edits and global route, 1,757 s of detailed route
              after: setup +0.3 ps, hold +8.1 ps; 1 pin over capacitance, so round 5 runs
+   round 5   1 limit buffer; 2 nets unwired, 44 routed again; 0 markers; 93 s of edits and
+             global route, 1,752 s of detailed route
+             after: setup +0.3 ps, hold +8.1 ps; no pin over its limits, so the rounds end
+   final     the flow's report with extracted parasitics: setup +3.1 ps (TNS 0), hold +2.2 ps;
+             20,721 cells, 48,914.8 um2 at the top (53.7%)
+
+Each round's detailed route took 29 to 37 minutes at 8 threads, most of it in the router's first
+two passes over the whole die, and left no marker. Round 1's incremental global route took 17
+minutes with 5 passes.
