@@ -356,11 +356,15 @@ SIGNOFF_TOP_OUT ?= build/signoff/katabatic
 # The sign-off runs write their figures to runs/signoff.csv, which signoff run --release and CI
 # compare with; SIGNOFF_RECORD= leaves the record as it is.
 SIGNOFF_RECORD ?= --record
-# The steps run side by side in three lanes, each step's output in its own log under
-# SIGNOFF_LOGS: the two sign-off runs (the tile's on SIGNOFF_TILE_CORES, the top's on
-# SIGNOFF_CORES), and the checks that read only the final databases (one thread each). The checks
-# that read the sign-off runs' outputs follow them: flat timing then port agreement, beside the
-# instance IR (OWN_THREADS each). On top run 24 in sequence these took 9, 25 and about 35 minutes.
+# The steps run side by side in two lanes, each step's output in its own log under
+# SIGNOFF_LOGS: the two sign-off runs, the tile's (on SIGNOFF_TILE_CORES) before the top's (on
+# SIGNOFF_CORES), and the checks that read only the final databases (one thread each). The top's
+# run must follow the tile's: its levels check reads the tile's report, and its power counts each
+# tile with the power of the tile's run. Started side by side on top run 25, the top's run found
+# the tile's folder emptied and gave levels FAIL ("no run of its own has judged this GDS") and
+# 7.5 mW, the top's own cells alone. The checks that read the sign-off runs' outputs follow
+# them: flat timing then port agreement, beside the instance IR (OWN_THREADS each). On top run
+# 24 in sequence these took 9, 25 and about 35 minutes.
 SIGNOFF_TILE_CORES ?= 4
 SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_COMMAND ?= signoff
@@ -390,8 +394,7 @@ endef
 signoff-steps:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: sign-off runs and database checks started $$(date -u +%H:%M)"; \
-	( $(call signoff_lane,tile) ) & \
-	( $(call signoff_lane,top) ) & \
+	( $(call signoff_lane,tile top) ) & \
 	( $(call signoff_lane,$(SIGNOFF_DB_CHECKS)) ) & \
 	wait; \
 	echo "signoff: checks on the sign-off outputs started $$(date -u +%H:%M)"; \
