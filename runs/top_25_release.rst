@@ -97,3 +97,41 @@ The ECO's rounds
 Each round's detailed route took 29 to 37 minutes at 8 threads, most of it in the router's first
 two passes over the whole die, and left no marker. Round 1's incremental global route took 17
 minutes with 5 passes.
+
+Sign-off, first start
+---------------------
+
+``make signoff``'s steps started at 14:46 with both sign-off runs side by side (``c1be380``). The
+tile's gave SIGNOFF OPEN (25 passed, open: sdc), as before. The top's started while the tile's
+folder was emptied at its own start, and read no tile report:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rate_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL katabatic (not signed off): 28 passed; failed: levels
+   figures: ... power_mw=7.518 ... setup_slack_ns=0.000271 hold_slack_ns=0.004422 ...
+
+Its power counts each tile with the power of the tile's own run, so without that report it read
+the top's cells alone (7.5 mW against 92.6 mW in run 24). The run and its record are void;
+``5a3354f`` puts the top's run after the tile's in one lane, and the steps were started again at
+15:13 on the same databases (every stage kept by its stamp). The database checks of the first
+start passed: reset X, scan shift through all 35 chains of the top and every chain of the tile,
+channels (10.26 um widest), bumps, SLVT share and tile utilization (57.7%).
+
+Flat timing of the first start, func at SS, read on that run's extraction (the same layout):
+
+.. code-block:: text
+
+   flat reference core_clk: u_tile[7]/u_cost_terms...held[3]$_DFF_P_/CLK at 555.9 ps
+   flat func SS: setup WNS -0.0176 TNS -0.0796, hold WNS 0.0019 TNS 0.0000 ns: FAIL
+   rt_ready[6]  u_tile[6]/u_rate_queue.g_entry[5].u_gate.u_icg  -17.6 ps
+   rt_ready[6]  u_tile[6]/u_rate_queue.g_entry[2].u_gate.u_icg  -15.4 ps
+   ... 7 endpoints in all, every one a clock gate of u_tile[6]'s rate queue fed by rt_ready[6]
+
+The path runs from the port through the ECO's port buffer and two wire buffers into the tile's
+input buffer and three gates to the clock gate's enable, which is checked against the gate's own
+clock, about 190 ps ahead of the registers' (368.7 ps against the reference's 555.9 ps). The
+hierarchical reading of the same input, through the tile's view, held it at +0.3 ps; the
+difference of about 18 ps is of the kind that ``make port-agreement`` bounds (the tile's views
+read inputs optimistic by up to 28 ps at SS on the calibrated trial).
