@@ -288,6 +288,17 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers
      - 92,377 bounding box
      - ``top_24_release.rst``
+   * - top 25
+     - katabatic, tile 8, rebuilt from an empty build folder (the release run of 1.0; flow at
+       07c5c03, sign-off at 5a3354f); ECO rounds 1 to 5
+     - sign-off (SIGNOFF OPEN, open: levels); flat timing fails (-17.6 setup at SS, -8.2 hold at FF)
+     - +0.3 (rt_ready[6] into u_tile[6], sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0 (15 edges left to the router by the ECO's incremental global route)
+     - 0 router markers; DRC and LVS pass
+     - 92,377 bounding box
+     - ``top_25_release.rst``
    * - top 23, second trial
      - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
      - detailed route (own extraction, before any ECO)

@@ -135,3 +135,52 @@ clock, about 190 ps ahead of the registers' (368.7 ps against the reference's 55
 hierarchical reading of the same input, through the tile's view, held it at +0.3 ps; the
 difference of about 18 ps is of the kind that ``make port-agreement`` bounds (the tile's views
 read inputs optimistic by up to 28 ps at SS on the calibrated trial).
+
+Sign-off and the project's checks
+---------------------------------
+
+The steps started again at 15:13 at ``5a3354f``, on the same databases: ``make signoff`` kept every
+stage by its stamp. ``make signoff`` exits 2, on flat timing and port agreement.
+
+.. code-block:: text
+
+   rate_tile   SIGNOFF OPEN rate_tile (not signed off): 25 passed; open: sdc; not applicable:
+               lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   katabatic   SIGNOFF OPEN katabatic (not signed off): 28 passed; open: levels; not applicable:
+               lock, frozen, antenna, rebuilt, record
+               levels: build/signoff/rate_tile/report.json says OPEN [open: listed at the
+               block's level]
+               setup/func/SS +0.271 ps, rt_ready[6] to u_tile[6]/rt_ready
+               output_setup/func/SS +25.6 ps; hold/func/FF +6.7 ps, hold/shift/FF +4.4 ps
+               port registers within 37.1 ps of the mean (SS, core_clk; limit 44.4)
+               clock pin slew 21.9 ps at TT (limit 60); no pin over its slew limit
+               IR 1.33% on VDD, 1.23% on VSS (limit 2%); DRC (1,443 s) and LVS pass
+               power 92.553 mW on the workload
+
+   check-reset-x             pass
+   check-scan-shift-top      pass: 35 chains, 27,939 flops, no error
+   check-scan-shift-tile     pass
+   check-targets             pass: channels 10.26 um widest (limit 12), SLVT 12.2% tile, 13.0%
+                             top's own cells, 12.3% flat (limit 25%), tile utilization 57.7%
+   instance-ir               pass: 1.349% worst (VSS, u_tile[4] in west 5; limit 3%)
+   flat-timing               FAIL
+     func SS    setup -17.6 ps (TNS -79.6 ps): rt_ready[6] into u_tile[6]'s rate-queue clock gates
+     func FF    hold -6.0 ps (TNS -28.1 ps): pt_valid[7] into u_tile[7]/u_link_in.valid, then
+                pt_offset[1106], pt_offset[1107] and pt_header bits into u_tile[4]'s link registers
+     shift SS   hold -0.6 ps: pt_valid[7] into u_tile[7]/u_link_in.valid
+     shift FF   hold -8.2 ps (TNS -82.2 ps): the same link inputs
+     setup at FF and in shift passes (func FF +205.2 ps, shift SS +217.5 ps)
+   port-agreement            FAIL (setup bound 10 ps)
+                 references (core_clk or scan_clk)    setup, largest difference
+     func SS     flat 555.9 ps, hierarchical 551.7    pt_offset[593]   -22.8 ps (1,414 ports over)
+     func FF     flat 327.8 ps, hierarchical 327.5    pt_offset[1299]  -12.5 ps (17 ports over)
+     shift SS    flat 574.9 ps, hierarchical 570.6    pt_offset[593]   -22.5 ps (1,505 ports over)
+     shift FF    flat 338.1 ps, hierarchical 336.1    pt_offset[1299]  -14.9 ps (52 ports over)
+
+The calibrated clock stage brings the two readings' references within 4.3 ps (run 23: 44.5 ps),
+and with the views' arcs read as written the tile outputs agree. What stays is the inputs: the
+tile views read an input's path to its first register or clock gate up to 22.8 ps shorter at SS
+than the tile's own cells do, and flat timing misses setup on one of them, ``rt_ready[6]``, which
+sign-off reads at +0.3 ps. The flat hold misses are link inputs at FF, which sign-off reads as
+met through the views (its worst hold is +4.4 ps). Both classes are read by flat timing only, and the ECO
+repairs on the hierarchical reading, so neither was repaired.
