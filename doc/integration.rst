@@ -91,16 +91,16 @@ splits each figure between the hub and the tiles.
      - Power per rail
      - Current per rail
      - Leakage
-   * - peak (sign-off workload, top run 23)
-     - 93.7 mW (85.0 mW in the eight tiles)
-     - 133.8 mA
+   * - peak (sign-off workload, top run 25)
+     - 92.6 mW (85.0 mW in the eight tiles)
+     - 132.2 mA
      - 0.33 mW (0.032 mW in the top's own cells)
    * - idle (vectorless estimate, clock gates closed, top run 23)
      - 5.9 mW
      - 8.4 mA
      - 0.50 mW
 
-The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 23)
+The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 25)
 against the top's share of 2.0%, and the tile adds at most 0.329% (2.3 mV, tile run 8) on its own.
 
 Clocks and resets
@@ -343,13 +343,15 @@ Known limitations
 
 - Neither level is signed off. The tile passes every sign-off check but the sdc check's driving
   cell rule, which the tile's stated input transitions replace (``signoff/pending``). The top of
-  top run 23, routed at the outline of freeze, passes every check of its own sign-off and is open
-  only on the tile's report: setup +11.9 ps at SS and hold +4.8 ps at FF in both modes, and no pin
-  over its slew or capacitance limit. Flat timing of the top with its tiles passes in both modes at
-  SS and FF (func setup +5.5 ps at SS, hold +3.7 ps at FF), but reads port-to-tile setup up to
-  48 ps harder than the hierarchical sign-off, from a port-budget reference that lies 44.5 ps
-  later: the mean clock arrival counts the tiles' registers only in the flat netlist. Every
-  open item stands in ``signoff/pending`` with its figure.
+  top run 25, the release run of 1.0 routed at the outline of freeze, passes every check of its
+  own sign-off and is open only on the tile's report: setup +0.3 ps at SS and hold +4.4 ps at FF
+  in both modes, and no pin over its slew or capacitance limit. Flat timing of the top with its
+  tiles fails: func setup -17.6 ps at SS on ``rt_ready[6]`` into ``u_tile[6]``'s rate-queue clock
+  gates, and hold -6.0 ps (func) and -8.2 ps (shift) at FF on link inputs of ``u_tile[7]`` and
+  ``u_tile[4]``. The tile's views read an input's path into the tile up to 22.8 ps shorter at SS
+  than the tile's cells do (``make port-agreement``), and the ECO repairs on the views' reading,
+  so an integrator who times the block through the views needs that margin at the tile inputs.
+  Every open item stands in ``signoff/pending`` or the README with its figure.
 - The tile's timing views are written under the tile's own 5% OCV derates, so each arc already
   holds the early or late spread, and the top's SDC derates them again by 5%, as sign-off's sdc
   check requires of every derate: at SS the clock-to-output arc of ``u_tile[5]/rt_index[7]`` reads
