@@ -9,8 +9,8 @@ clocks, resets and test pins enter on the west edge. The ports and their protoco
 in the interface document, and the floorplan, clocking and budgets in the plan.
 
 The outline below is the one fixed at freeze. The power, drop and sign-off figures are those of
-top run 23, routed at that outline, and of tile run 8; the idle figure is the hand-off's estimate
-on top run 23. They are replaced by the figures of the release run.
+top run 25, the release run of 1.0, routed at that outline, and of tile run 8, which it rebuilt
+bit for bit; the idle figure is the hand-off's estimate on top run 25.
 
 Outline
 -------
@@ -95,9 +95,9 @@ splits each figure between the hub and the tiles.
      - 92.6 mW (85.0 mW in the eight tiles)
      - 132.2 mA
      - 0.33 mW (0.032 mW in the top's own cells)
-   * - idle (vectorless estimate, clock gates closed, top run 23)
-     - 5.9 mW
-     - 8.4 mA
+   * - idle (vectorless estimate, clock gates closed, top run 25)
+     - 5.8 mW
+     - 8.3 mA
      - 0.50 mW
 
 The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 25)
@@ -276,13 +276,14 @@ each with its size, SHA-256, the commit and the run that made it in ``scripts/ha
 and the run must be named (``HANDOFF_RUN="top run 6"``, for example). The tile gets the same set
 as the top, without the bump map.
 
-The committed manifest lists the views of tile run 8 and top run 23 (41 files). They were written
-from run 23's final database and its sign-off (``HANDOFF_FLOW=`` with
-``HANDOFF_TOP_SIGNOFF=build/signoff/katabatic_r23``) at ``HANDOFF_THREADS=4`` and read back with
-``make handoff-readback``: every read-back of the two levels passes, and OpenSTA on the written
-netlist, SPEF and SDC gives sign-off's worst setup and hold slack to 0.01 ps in both modes at SS,
-TT and FF (top: setup +11.90 ps at SS, hold +6.56 ps at FF in func and +4.82 ps in shift, as
-sign-off).
+The committed manifest lists the views of tile run 8 and top run 25 (41 files), the release run
+of 1.0. They were written in the release clone from run 25's final databases and its recorded
+sign-off (``make handoff HANDOFF_FLOW= HANDOFF_RUN="top run 25"``, ``HANDOFF_THREADS=4``), and
+read back by the same ``make handoff``: every read-back of the two levels passes, and OpenSTA on
+the written netlist, SPEF and SDC gives sign-off's worst setup and hold slack to 0.01 ps in both
+modes at SS, TT and FF (top: setup +0.27 ps at SS, hold +6.67 ps at FF in func and +4.42 ps in
+shift, as sign-off). The manifest names the commit as ``5a3354faec2f+modified``: the clone's only
+change was ``runs/signoff.csv``, which its recorded sign-off had written.
 
 .. list-table::
    :header-rows: 1
