@@ -184,3 +184,56 @@ than the tile's own cells do, and flat timing misses setup on one of them, ``rt_
 sign-off reads at +0.3 ps. The flat hold misses are link inputs at FF, which sign-off reads as
 met through the views (its worst hold is +4.4 ps). Both classes are read by flat timing only, and the ECO
 repairs on the hierarchical reading, so neither was repaired.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_FLOW= HANDOFF_RUN="top run 25" KATABATIC_TILE_VIEWS=database`` in the clone,
+beside the release runs: 41 views of the two levels, every read-back passes (LEF and Liberty in
+OpenROAD, GDS in KLayout against the LEF, and OpenSTA on the written netlist, SPEF and SDC within
+0.01 ps of sign-off's worst setup and hold in both modes at SS, TT and FF). Power per rail from
+the hand-off: the top 92.553 mW (132.22 mA) at peak and 5.835 mW (8.34 mA) idle; the tile
+10.629 mW peak and 0.582 mW idle. The manifest names ``5a3354faec2f+modified``, the clone's
+``runs/signoff.csv`` being the one file changed, by the recorded sign-off.
+
+Compared with the README before this run
+----------------------------------------
+
+.. code-block:: text
+
+                                 top run 23 (record before)   top run 25 (release run)
+   sign-off, top                 OPEN, 29 passed               OPEN, 28 passed (open: levels)
+   setup at SS (sign-off)        +11.9 ps                      +0.3 ps
+   hold (sign-off)               +4.8 ps                       +4.4 ps
+   power on the workload         93.69 mW                      92.55 mW
+   wire length                   558,474 um                    546,526 um
+   port registers                36.4 ps                       37.1 ps (limit 44.4)
+   clock pin slew at TT          21.1 ps                       21.9 ps
+   IR, top                       1.33% VDD, 1.24% VSS          1.33% VDD, 1.23% VSS
+   per-instance IR               1.370%                        1.349%
+   flat timing                   passes (+5.5 ps, +3.7 ps)     fails (-17.6 ps setup, -8.2 ps hold)
+   port agreement (setup, SS)    64.4 ps apart                 22.8 ps apart
+
+The one check that differs in status is lock: run 23's sign-off ran in the main checkout, where
+the lock check passed, and run 25's in the clone, where it read n/a. Both are OPEN on levels
+alone. The tile's figures are the same in both (tile run 8).
+
+Release runs
+------------
+
+``signoff run --release`` at both levels in the clone, each with its own ``--out``, beside the
+hand-off (``-j 3`` for the tile, ``-j 8`` for the top):
+
+.. code-block:: text
+
+   rate_tile   SIGNOFF FAIL rate_tile (not signed off): 26 passed; failed: sdc; not applicable:
+               lock, frozen, macros, antenna, rebuilt, levels, faults
+               PASS  record  20 of 20 items passed
+   katabatic   SIGNOFF FAIL katabatic (not signed off): 29 passed; failed: levels; not applicable:
+               lock, frozen, antenna, rebuilt
+               FAIL  levels  fail rate_tile: build/signoff/rate_tile/report.json says OPEN
+               PASS  record  22 of 22 items passed
+
+Both fail on the tile's ``tool:`` row alone: at the tile directly, and at the top through levels.
+Every figure matches the record that ``make signoff`` wrote. Release 1.0 is made from this run
+with that row, flat timing and port agreement open (README, Release notes).
