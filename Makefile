@@ -103,7 +103,7 @@ TILE_VIEW_COMMAND = mkdir -p $(TILE_VIEWS) \
 	&& cp $(TILE_RESULTS)/scan_chains.txt $(TILE_VIEWS)/rate_tile_scan_chains.txt
 
 handoff-tile: final-tile
-	$(call tile_step,views,$(TILE_STAMPS)/final flow/common/views.tcl flow/common/pin_limits.tcl $(TILE_MODES) constraints/rate_tile_common.sdc,$(TILE_VIEWS)/rate_tile_typical.lib,$(TILE_VIEW_COMMAND))
+	$(call tile_step,views,$(TILE_STAMPS)/final flow/common/views.tcl flow/common/view_checks.tcl flow/common/pin_limits.tcl $(TILE_MODES) constraints/rate_tile_common.sdc,$(TILE_VIEWS)/rate_tile_typical.lib,$(TILE_VIEW_COMMAND))
 	@ls $(TILE_VIEWS)
 
 # $(1) database

@@ -58,6 +58,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design \
   $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib
 
+# The model's checks are written without the SDC's derates: measure them again with them.
+source [file join [file dirname [info script]] view_checks.tcl]
+derate_view_checks $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib
+
 source [file join [file dirname [info script]] pin_limits.tcl]
 limit_input_transition $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition clk
 limit_output_capacitance $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition

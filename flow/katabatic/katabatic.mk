@@ -75,7 +75,7 @@ else ifeq ($(KATABATIC_TILE_VIEWS),database)
 views-tile:
 	@test -n "$(KATABATIC_TILE_ODB)" || { echo "views-tile: no tile database under $(KATABATIC_TILE_BASE)"; exit 1; }
 	@$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/views $(KATABATIC_TILE_ODB) $(KATABATIC_TILE_BASE)/scan_chains.txt \
-	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(CURDIR)/flow/common/pin_limits.tcl $(KATABATIC_FLOW)/routing_abstract.tcl \
+	    $(KATABATIC_TILE_SDCS) $(KATABATIC_FLOW)/views.tcl $(CURDIR)/flow/common/view_checks.tcl $(CURDIR)/flow/common/pin_limits.tcl $(KATABATIC_FLOW)/routing_abstract.tcl \
 	    $(KATABATIC_FLOW)/split_views.sh -- \
 	    bash -c 'set -e; mkdir -p $(KATABATIC_VIEWS); \
 	        echo "tile views: written from $(KATABATIC_TILE_ODB)" | tee $(KATABATIC_BUILD)/views.log; \

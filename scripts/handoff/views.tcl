@@ -235,6 +235,10 @@ set name ${design}_${mode}_[string tolower $corner]
 set written $work/$name.lib
 write_timing_model -library_name $name -cell_name $design $written
 
+# The model's checks are written without the SDC's derates: measure them again with them.
+source [file join $::env(ROOT) flow common view_checks.tcl]
+derate_view_checks $written
+
 # The model writes the supplies as signal inputs. They become supply pins on the corner's
 # voltage map, so that a power-aware reader ties them to the rails.
 set file [open $written]

@@ -1,0 +1,114 @@
+# Setup and hold checks of a block's timing view, measured again under the mode's derates
+#
+# write_timing_model sets the mode SDC's port delays, loads and derates aside while it writes a
+# view, so each input's setup and hold check is the block's margin without derates: data delay less
+# clock latency plus the register's own check. The top cannot add the derate back, since its
+# set_timing_derate -cell_delay scales the view's delay arcs and not its checks. On the tile
+# that left the setup check of rt_ready at 92.3 ps at SS, where the derated margin is 103.3 ps
+# (129.1 ps of late data, 92.2 ps of early clock, 66.4 ps of gate setup), and the top's reading
+# through the view was 17.6 ps better than flat timing on top run 25.
+#
+# derate_view_checks measures each input's margins in the written view's own session, with the
+# SDC's derates in force, by the model's own rule: an input delay of 0 against the input's
+# clock, and for each transition the largest of data arrival less target clock delay plus the
+# check (setup and recovery) or of target clock delay less data arrival plus the check (hold
+# and removal). It then writes them over the view's scalar checks. Every check arc in the view
+# must get a value, and every value an arc, or the view is refused.
+
+proc derate_view_checks {lib_file} {
+  set clocks [all_clocks]
+  if {[llength $clocks] != 1} {
+    error "view checks: [llength $clocks] clocks in the mode, the rule is written for one"
+  }
+  set clock [lindex $clocks 0]
+  set sources {}
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+
+  # margins(pin,setup|hold,rise|fall) in ps
+  array set margins {}
+  set inputs 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $sources} {
+      continue
+    }
+    incr inputs
+    set_input_delay 0 -clock $clock $port
+    foreach side {setup hold} delay {max min} {
+      foreach transition {rise fall} {
+        set ends [find_timing_paths -${transition}_from $port -path_delay $delay \
+          -group_path_count 1 -endpoint_path_count 1]
+        foreach path_end $ends {
+          if {![$path_end is_check] && ![$path_end is_gated_clock]} {
+            continue
+          }
+          set arrival [$path_end data_arrival_time]
+          set latency [$path_end target_clk_delay]
+          set check [$path_end margin]
+          if {$side eq "setup"} {
+            set margin [expr {($arrival - $latency + $check) * 1e12}]
+          } else {
+            set margin [expr {($latency - $arrival + $check) * 1e12}]
+          }
+          set key $name,$side,$transition
+          if {![info exists margins($key)] || $margin > $margins($key)} {
+            set margins($key) $margin
+          }
+        }
+      }
+    }
+  }
+  if {!$inputs} {
+    error "view checks: no data input in the mode"
+  }
+
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "view checks: $lib_file does not time in ps"
+  }
+
+  # The written view names each pin, then each of its check groups by timing_type
+  # (setup_rising or hold_rising), each with a scalar rise_constraint and fall_constraint
+  # holding one value.
+  set lines {}
+  set pin ""
+  set side ""
+  set transition ""
+  set written 0
+  set used {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set side ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> side]} {
+    } elseif {[regexp {^\s*timing_type\s*:} $line]} {
+      set side ""
+    } elseif {$side ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> transition]} {
+    } elseif {$side ne "" && $transition ne "" && [regexp {^(\s*)values\("([-0.-9]+)"\);\s*$} $line -> indent old]} {
+      set key $pin,$side,$transition
+      if {![info exists margins($key)]} {
+        error "view checks: $lib_file has a $side check on $pin ($transition) that the derated timing does not find"
+      }
+      set line [format {%svalues("%.5f");} $indent $margins($key)]
+      lappend used $key
+      incr written
+      set transition ""
+    }
+    lappend lines $line
+  }
+  foreach key [array names margins] {
+    if {$key ni $used} {
+      error "view checks: derated timing finds [string map {, { }} $key] with no arc in $lib_file"
+    }
+  }
+  if {!$written} {
+    error "view checks: no setup or hold check in $lib_file"
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+  puts "view checks: $written setup and hold values of $inputs inputs written under the mode's derates into $lib_file"
+}
