@@ -34,6 +34,48 @@ proc limit_input_transition {lib_file transition_ps clock_pins} {
   puts "pin limits: max_transition $transition_ps ps on $limited input pins of $lib_file"
 }
 
+# Clock transition limit on a block's timing view
+#
+# The block is closed with its clock port at the mode SDC's input transition (45 ps on the
+# tile), and the view's scalar checks and clocked output arcs hold that transition. On top run
+# 25 the tree reached tile clock pins at up to 101 ps at SS, which took the tile's first clock
+# buffer from 38 to 47 ps, a shift that flat timing sees and the view does not. Each clock pin
+# is limited here to the transition that the loaded SDC gives it, so that the top's electrical
+# checks hold the tree to it.
+proc limit_clock_transition {lib_file clock_pins} {
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "pin limits: $lib_file does not time in ps"
+  }
+  set lines {}
+  set pin ""
+  set limited 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\(\"?([^\")]+)\"?\)} $line -> name]} {
+      set pin $name
+    }
+    lappend lines $line
+    if {$pin in $clock_pins && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+      set transition [get_property [get_ports $pin] slew_max]
+      if {![string is double -strict $transition] || $transition <= 0} {
+        error "pin limits: the SDC gives clock port $pin no input transition"
+      }
+      lappend lines [format "%smax_transition : %.1f;" $indent $transition]
+      puts "pin limits: max_transition $transition ps on clock pin $pin of $lib_file"
+      incr limited
+      set pin ""
+    }
+  }
+  if {$limited != [llength $clock_pins]} {
+    error "pin limits: $limited of [llength $clock_pins] clock pins found in $lib_file"
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+}
+
 # Output capacitance limit on a block's timing view
 #
 # write_timing_model gives outputs no max_capacitance, so the top's repair left a tile output

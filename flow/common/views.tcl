@@ -64,4 +64,5 @@ derate_view_checks $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib
 
 source [file join [file dirname [info script]] pin_limits.tcl]
 limit_input_transition $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition clk
+limit_clock_transition $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib clk
 limit_output_capacitance $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition

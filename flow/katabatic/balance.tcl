@@ -97,13 +97,49 @@ proc balance_tiles {buffer_cell tolerance rounds {calib 0.0}} {
       set iterm [sta::sta_to_db_pin $pin]
       set box [$iterm getBBox]
       set name [string map {\\ {} [ _ ] {} / _} [get_full_name $pin]]_delay$round
-      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name $name \
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list [tile_delay_pin $pin]] -buffer_name $name \
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
       incr added
     }
     estimate_parasitics -placement
   }
   utl::info FLW 904 "balance: $added delay buffers on tile clock pins"
+}
+
+# Each tile's clock pin gets a buffer of its own, placed at the pin, so that the pin sees the
+# transition that the tile was closed at (its view's max_transition on clk, 45 ps). On top run 25
+# the tree drove the pins from leaf buffers and from the balance's BUFx2, over up to 41 fF, at
+# up to 101 ps at SS. The balance's delay buffers then go in ahead of it (tile_delay_pin).
+proc drive_tile_clocks {buffer_cell} {
+  set added 0
+  foreach pin [get_pins -of_objects [get_cells u_tile*] -filter "name == clk"] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name [tile_drive_name $pin] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    incr added
+  }
+  if {$added != 8} {
+    error "balance: $added tile clock pins driven, not 8"
+  }
+  estimate_parasitics -placement
+  utl::info FLW 906 "balance: a $buffer_cell at each of the $added tile clock pins"
+}
+
+proc tile_drive_name {pin} {
+  return [string map {\\ {} [ _ ] {} / _} [get_full_name $pin]]_drive
+}
+
+# Where a tile's delay buffers go in: ahead of its drive buffer, or at the pin without one.
+# insert_buffer appends a number to the name that it is given.
+proc tile_delay_pin {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match "[tile_drive_name $pin]*" [$inst getName]]} {
+      return [get_pins [$inst getName]/A]
+    }
+  }
+  return $pin
 }
 
 # Hub register means of two clocks, in ps by corner

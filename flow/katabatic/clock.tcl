@@ -8,6 +8,8 @@ source $::env(KATABATIC_FLOW)/balance.tcl
 
 estimate_parasitics -placement
 report_balance
+drive_tile_clocks BUFx6f_ASAP7_75t_L
+report_balance
 # KATABATIC_HUB_CALIB_PS (backend.mk) aims the tile registers that much ahead of the hub's
 # estimated mean; empty, at it.
 set hub_calib [expr {[env_var_exists_and_non_empty KATABATIC_HUB_CALIB_PS] ? $::env(KATABATIC_HUB_CALIB_PS) : 0.0}]

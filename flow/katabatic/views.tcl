@@ -86,4 +86,5 @@ derate_view_checks $views_dir/rate_tile_$view.lib
 
 source $::env(KATABATIC_ROOT)/flow/common/pin_limits.tcl
 limit_input_transition $views_dir/rate_tile_$view.lib $tile_input_transition clk
+limit_clock_transition $views_dir/rate_tile_$view.lib clk
 limit_output_capacitance $views_dir/rate_tile_$view.lib $tile_input_transition

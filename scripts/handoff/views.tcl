@@ -275,6 +275,7 @@ close $file
 if {[info exists tile_input_transition]} {
   source [file join $::env(ROOT) flow common pin_limits.tcl]
   limit_input_transition $out/$name.lib $tile_input_transition clk
+  limit_clock_transition $out/$name.lib clk
   limit_output_capacitance $out/$name.lib $tile_input_transition
 }
 puts "timing model: $out/$name.lib"
