@@ -12,10 +12,14 @@
 # SDC's derates in force, by the model's own rule: an input delay of 0 against the input's
 # clock, and for each transition the largest of data arrival less target clock delay plus the
 # check (setup and recovery) or of target clock delay less data arrival plus the check (hold
-# and removal). It then writes them over the view's scalar checks. Every check arc in the view
-# must get a value, and every value an arc, or the view is refused.
+# and removal). The model takes them at the SDC's input transition alone (80 ps at most on the
+# tile), which read the tile's inputs up to 27 ps late against flat timing on top run 25, where
+# the top delivers 15 to 30 ps; so they are measured at each input transition in TRANSITIONS
+# (ps) and written over the view's scalar checks as tables on the constrained pin's transition.
+# Every check arc in the view must get a value, and every value an arc, or the view is refused.
+# The SDC's input transitions are set back afterwards.
 
-proc derate_view_checks {lib_file} {
+proc derate_view_checks {lib_file transitions} {
   set clocks [all_clocks]
   if {[llength $clocks] != 1} {
     error "view checks: [llength $clocks] clocks in the mode, the rule is written for one"
@@ -25,43 +29,75 @@ proc derate_view_checks {lib_file} {
   foreach source [get_property $clock sources] {
     lappend sources [get_full_name $source]
   }
+  if {[llength $transitions] < 2} {
+    error "view checks: [llength $transitions] input transitions, a table needs two or more"
+  }
 
-  # margins(pin,setup|hold,rise|fall) in ps
-  array set margins {}
-  set inputs 0
+  set ports {}
   foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $sources} {
-      continue
+    if {[get_full_name $port] ni $sources} {
+      lappend ports $port
     }
-    incr inputs
-    set_input_delay 0 -clock $clock $port
-    foreach side {setup hold} delay {max min} {
+  }
+  if {![llength $ports]} {
+    error "view checks: no data input in the mode"
+  }
+  # The SDC's own transitions, to be set back
+  set saved {}
+  foreach port $ports {
+    foreach delay {max min} {
       foreach transition {rise fall} {
-        set ends [find_timing_paths -${transition}_from $port -path_delay $delay \
-          -group_path_count 1 -endpoint_path_count 1]
-        foreach path_end $ends {
-          if {![$path_end is_check] && ![$path_end is_gated_clock]} {
-            continue
-          }
-          set arrival [$path_end data_arrival_time]
-          set latency [$path_end target_clk_delay]
-          set check [$path_end margin]
-          if {$side eq "setup"} {
-            set margin [expr {($arrival - $latency + $check) * 1e12}]
-          } else {
-            set margin [expr {($latency - $arrival + $check) * 1e12}]
-          }
+        lappend saved [list $port $delay $transition [get_property $port slew_${delay}_$transition]]
+      }
+    }
+  }
+
+  # margins(pin,setup|hold,rise|fall) is a list of values in ps, one for each transition
+  array set margins {}
+  set first 1
+  foreach slew $transitions {
+    set_input_transition $slew $ports
+    foreach port $ports {
+      set name [get_full_name $port]
+      set_input_delay 0 -clock $clock $port
+      foreach side {setup hold} delay {max min} {
+        foreach transition {rise fall} {
           set key $name,$side,$transition
-          if {![info exists margins($key)] || $margin > $margins($key)} {
-            set margins($key) $margin
+          set worst ""
+          foreach path_end [find_timing_paths -${transition}_from $port -path_delay $delay \
+                              -group_path_count 1 -endpoint_path_count 1] {
+            if {![$path_end is_check] && ![$path_end is_gated_clock]} {
+              continue
+            }
+            set arrival [$path_end data_arrival_time]
+            set latency [$path_end target_clk_delay]
+            set check [$path_end margin]
+            if {$side eq "setup"} {
+              set margin [expr {($arrival - $latency + $check) * 1e12}]
+            } else {
+              set margin [expr {($latency - $arrival + $check) * 1e12}]
+            }
+            if {$worst eq "" || $margin > $worst} {
+              set worst $margin
+            }
+          }
+          if {$first} {
+            if {$worst ne ""} {
+              set margins($key) [list $worst]
+            }
+          } elseif {[info exists margins($key)] != ($worst ne "")} {
+            error "view checks: $name has a $side check ($transition) at some input transitions and not at others"
+          } elseif {$worst ne ""} {
+            lappend margins($key) $worst
           }
         }
       }
     }
+    set first 0
   }
-  if {!$inputs} {
-    error "view checks: no data input in the mode"
+  foreach entry $saved {
+    lassign $entry port delay transition value
+    set_input_transition -$delay -$transition $value $port
   }
 
   set stream [open $lib_file]
@@ -70,34 +106,47 @@ proc derate_view_checks {lib_file} {
   if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
     error "view checks: $lib_file does not time in ps"
   }
+  set index [join [lmap slew $transitions {format %.5f $slew}] ", "]
 
   # The written view names each pin, then each of its check groups by timing_type
   # (setup_rising or hold_rising), each with a scalar rise_constraint and fall_constraint
-  # holding one value.
+  # holding one value. The table template goes in ahead of the view's first one.
   set lines {}
   set pin ""
   set side ""
   set transition ""
   set written 0
+  set template 0
   set used {}
   foreach line [split $text \n] {
+    if {!$template && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+      lappend lines "${indent}lu_table_template(view_check_transition) \{" \
+        "${indent}  variable_1 : constrained_pin_transition;" \
+        "${indent}  index_1(\"$index\");" "${indent}\}"
+      set template 1
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set side ""
     } elseif {[regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> side]} {
     } elseif {[regexp {^\s*timing_type\s*:} $line]} {
       set side ""
-    } elseif {$side ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> transition]} {
+    } elseif {$side ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent transition rest]} {
+      set line "${indent}${transition}_constraint(view_check_transition)$rest"
     } elseif {$side ne "" && $transition ne "" && [regexp {^(\s*)values\("([-0.-9]+)"\);\s*$} $line -> indent old]} {
       set key $pin,$side,$transition
       if {![info exists margins($key)]} {
         error "view checks: $lib_file has a $side check on $pin ($transition) that the derated timing does not find"
       }
-      set line [format {%svalues("%.5f");} $indent $margins($key)]
+      lappend lines "${indent}index_1(\"$index\");"
+      set line [format {%svalues("%s");} $indent [join [lmap value $margins($key) {format %.5f $value}] ", "]]
       lappend used $key
       incr written
       set transition ""
     }
     lappend lines $line
+  }
+  if {!$template} {
+    error "view checks: no lu_table_template in $lib_file to place the check table beside"
   }
   foreach key [array names margins] {
     if {$key ni $used} {
@@ -110,5 +159,5 @@ proc derate_view_checks {lib_file} {
   set stream [open $lib_file w]
   puts -nonewline $stream [join $lines \n]
   close $stream
-  puts "view checks: $written setup and hold values of $inputs inputs written under the mode's derates into $lib_file"
+  puts "view checks: $written setup and hold tables of [llength $ports] inputs at [join $transitions {, }] ps written under the mode's derates into $lib_file"
 }

@@ -60,7 +60,7 @@ write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design \
 
 # The model's checks are written without the SDC's derates: measure them again with them.
 source [file join [file dirname [info script]] view_checks.tcl]
-derate_view_checks $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib
+derate_view_checks $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib [list 10 20 40 $tile_input_transition]
 
 source [file join [file dirname [info script]] pin_limits.tcl]
 limit_input_transition $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib $tile_input_transition clk

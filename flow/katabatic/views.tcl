@@ -82,7 +82,7 @@ write_timing_model -library_name rate_tile_$view -cell_name rate_tile $views_dir
 
 # The model's checks are written without the SDC's derates: measure them again with them.
 source $::env(KATABATIC_ROOT)/flow/common/view_checks.tcl
-derate_view_checks $views_dir/rate_tile_$view.lib
+derate_view_checks $views_dir/rate_tile_$view.lib [list 10 20 40 $tile_input_transition]
 
 source $::env(KATABATIC_ROOT)/flow/common/pin_limits.tcl
 limit_input_transition $views_dir/rate_tile_$view.lib $tile_input_transition clk

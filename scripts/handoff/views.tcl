@@ -235,9 +235,15 @@ set name ${design}_${mode}_[string tolower $corner]
 set written $work/$name.lib
 write_timing_model -library_name $name -cell_name $design $written
 
-# The model's checks are written without the SDC's derates: measure them again with them.
+# The model's checks are written without the SDC's derates: measure them again with them, over
+# the input transitions that the tile is closed for. The top's views have two clocks, for which
+# the rule is not written: their checks stay as the model writes them (README, Known weaknesses).
 source [file join $::env(ROOT) flow common view_checks.tcl]
-derate_view_checks $written
+if {[info exists tile_input_transition]} {
+  derate_view_checks $written [list 10 20 40 $tile_input_transition]
+} else {
+  puts "view checks: [llength [all_clocks]] clocks, the checks of $written left as the model writes them, without derates"
+}
 
 # The model writes the supplies as signal inputs. They become supply pins on the corner's
 # voltage map, so that a power-aware reader ties them to the rails.
