@@ -305,9 +305,8 @@ flat-timing:
 	echo "flat-timing: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status
 
 # The hierarchical reading of each top port (the tiles as their Liberty views) against flat
-# timing's, which must have run: setup within PORT_AGREEMENT_PS on every port. The views' arcs
-# are read as written (ports_views.tsv), since they hold the tile's own derates and sign-off's
-# reading (ports.tsv, its worst slacks printed) derates them again (scripts/flat_timing.tcl).
+# timing's, which must have run: setup within PORT_AGREEMENT_PS on every port. The views are
+# read as sign-off reads them (scripts/flat_timing.tcl).
 # Hold is printed and not bounded: the views' clocked output arcs are the late path, which the
 # timer uses for hold too (scripts/port_agreement.py), and flat timing is the hold check.
 PORT_WORK ?= build/port_agreement
@@ -323,9 +322,9 @@ port-agreement:
 	    TOP_SIGNOFF=$(TOP_SIGNOFF) TILE_SIGNOFF=$(TILE_SIGNOFF) TILE_LIB=$(TILE_VIEWS)/rate_tile_$$view.lib \
 	    timeout 3600 sta -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $$out/hier.log 2>&1; \
 	  grep -E '^(netlist|annotated|FAIL|Error|hier )' $$out/hier.log; \
-	  test -s $$out/ports_views.tsv || { echo "port-agreement $$mode $$corner: no ports_views.tsv, see $$out/hier.log"; status=1; continue; }; \
+	  test -s $$out/ports.tsv || { echo "port-agreement $$mode $$corner: no ports.tsv, see $$out/hier.log"; status=1; continue; }; \
 	  echo "port-agreement $$mode $$corner:"; \
-	  python3 scripts/port_agreement.py $(FLAT_WORK)/$$mode/$$corner/ports.tsv $$out/ports_views.tsv $(PORT_AGREEMENT_PS) setup \
+	  python3 scripts/port_agreement.py $(FLAT_WORK)/$$mode/$$corner/ports.tsv $$out/ports.tsv $(PORT_AGREEMENT_PS) setup \
 	    | tee $$out/agreement.txt; test $${PIPESTATUS[0]} = 0 || status=1; \
 	done; done; \
 	echo "port-agreement: $$(test $$status = 0 && echo PASS || echo FAIL)"; exit $$status

@@ -351,24 +351,10 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 close $file
 
-# The views' own arcs
-# Each view was written under the tile's derates (rate_tile_common.sdc), so its arcs already hold
-# the early or late spread, and the mode SDC derates them again, as sign-off reads them: the
-# clock-to-output arc of u_tile[5]/rt_index[7] read 402.2 ps through the view on top run 23
-# against 383.2 ps through the tile's cells (1.05 times). Sign-off's sdc check refuses a derate
-# under 5% on the views, so the ports are read again with the views' arcs as written, for the
-# comparison with flat timing (ports_views.tsv); sign-off's reading stays in ports.tsv.
-if {$view eq "hier"} {
-  set tile_views [get_lib_cells */rate_tile]
-  if {[llength $tile_views] != 1} {
-    error "views: [llength $tile_views] library cells rate_tile, not one"
-  }
-  set_timing_derate -early -cell_delay 1.0 $tile_views
-  set_timing_derate -late -cell_delay 1.0 $tile_views
-  write_ports $out/ports_views.tsv
-  puts [format "$view $mode $corner, the views' arcs not derated again: setup WNS %.4f, hold WNS %.4f ns" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
+# The views' arcs are read as sign-off reads them. write_timing_model sets the SDC's derates aside
+# while it writes a view, so its delay arcs hold none and the mode SDC's 5% applies to them once
+# (tile run 8 with and without the derates gave the same view); its input checks are measured
+# again under the derates when the view is written (flow/common/view_checks.tcl).
 
 puts "$view $mode $corner: [join $summary {, }] ns: [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 exit [expr {[llength $failures] > 0}]
