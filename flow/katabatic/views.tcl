@@ -60,13 +60,19 @@ if {$stage eq "6_final" && [file exists $spef]} {
 }
 
 # write_timing_model counts the input driver into every arc, the clock's too, so the mode
-# SDC is read with its set_driving_cell left out.
+# SDC is read with its set_driving_cell and its output loads left out: the
+# model counts the SDC's load into each clocked output arc besides the table's own, which made
+# the tile's outputs 14.4 ps late (rt_index[7] at SS on tile run 8).
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load sdc_set_load
+proc set_load {args} {}
 set ::clock_tree_built [expr {$stage ne "3_place"}]
 source $::env(TILE_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+rename set_load {}
+rename sdc_set_load set_load
 
 # Before the tree the clock stays ideal, and the model's insertion delay means nothing.
 if {$::clock_tree_built} {
