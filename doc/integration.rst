@@ -353,13 +353,25 @@ Known limitations
   than the tile's cells do (``make port-agreement``), and the ECO repairs on the views' reading,
   so an integrator who times the block through the views needs that margin at the tile inputs.
   Every open item stands in ``signoff/pending`` or the README with its figure.
-- The tile's timing views are written under the tile's own 5% OCV derates, so each arc already
-  holds the early or late spread, and the top's SDC derates them again by 5%, as sign-off's sdc
-  check requires of every derate: at SS the clock-to-output arc of ``u_tile[5]/rt_index[7]`` reads
-  402.2 ps through the view against 383.2 ps through the tile's cells (top run 23). The top's
-  sign-off is therefore up to 5% of each view arc pessimistic at the tiles' clocked outputs.
-  ``make port-agreement`` compares flat timing with the views' arcs as written (the top's derate
-  taken off the views in that reading only), and prints sign-off's reading beside it.
+- The tile's timing views come from OpenSTA's ``write_timing_model``, which sets the SDC's
+  derates and port loads aside while it writes. Their delay arcs therefore hold no derate, and the
+  top's 5% applies to them once; tile run 8's views came out the same with and without the tile's
+  derates. A check cannot be derated by the top, so each input's setup and hold check is measured
+  again in the view's own session with the tile's derates in force, at input transitions of 10,
+  20, 40 and 80 ps, and written as a table on the input's transition
+  (``flow/common/view_checks.tcl``); on tile run 8 at SS, ``rt_ready``'s setup check went from
+  92.3 ps (the model's, at 80 ps) to 89.4 to 103.3 ps. With the derates unset the same
+  measurement gives the model's own values to 2e-5 ps. The views are written without the SDC's
+  ``set_load``, which the model counted into every clocked output arc besides the table's own load
+  (14.4 ps at SS on ``rt_index[7]``), and without its driving cells. A clocked output arc takes
+  the driver's delay at the top's load alone, without the tile's own output net (1.3 fF on
+  ``rt_index[7]``, about 4 ps at SS), so it is optimistic by that much. The tile's clock pin
+  carries ``max_transition`` of 45 ps, the transition that the tile is closed at, and the top
+  drives each tile clock pin from a buffer of its own.
+- The block's own timing models (``katabatic_func_ss.lib`` and the five like it) have two clocks,
+  for which the measurement under derates is not written: their input checks are the model's,
+  without the 5% derate, and the hand-off log says so for each. An integrator who times the block
+  through them at an input needs that margin.
 - Each clocked output arc of a timing model (the tile's and the top's alike) carries the late
   path only: OpenSTA's ``write_timing_model`` builds register-to-output arcs from the maximum
   delay and uses them for hold as well. A hold check at an output read from the model is therefore
