@@ -95,10 +95,10 @@ proc balance_tiles {buffer_cell tolerance rounds {calib 0.0}} {
     if {![llength $late]} break
     foreach pin $late {
       set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
+      lassign [outside_tile [$iterm getInst] [$iterm getBBox] 3000] x y
       set name [string map {\\ {} [ _ ] {} / _} [get_full_name $pin]]_delay$round
       insert_buffer -buffer_cell $buffer_cell -load_pins [list [tile_delay_pin $pin]] -buffer_name $name \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
       incr added
     }
     estimate_parasitics -placement
@@ -110,12 +110,19 @@ proc balance_tiles {buffer_cell tolerance rounds {calib 0.0}} {
 # transition that the tile was closed at (its view's max_transition on clk, 45 ps). On top run 25
 # the tree drove the pins from leaf buffers and from the balance's BUFx2, over up to 41 fF, at
 # up to 101 ps at SS. The balance's delay buffers then go in ahead of it (tile_delay_pin).
+#
+# Each buffer goes in 1.5 um outside the tile edge nearest to the pin, in the channel: placed on
+# the pin itself, inside the tile's outline, the legalizer took u_tile[0]'s 58 um away to the
+# channel under the tile (top run 26's first start, 41.6 ps at the pin at global route).
+# check_tile_drives then fails the stage if any lies further than 10 um from
+# its pin after legalization.
 proc drive_tile_clocks {buffer_cell} {
   set added 0
   foreach pin [get_pins -of_objects [get_cells u_tile*] -filter "name == clk"] {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [outside_tile [$iterm getInst] [$iterm getBBox] 1500] x y
     insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -buffer_name [tile_drive_name $pin] \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     incr added
   }
   if {$added != 8} {
@@ -123,6 +130,50 @@ proc drive_tile_clocks {buffer_cell} {
   }
   estimate_parasitics -placement
   utl::info FLW 906 "balance: a $buffer_cell at each of the $added tile clock pins"
+}
+
+# A point (dbu) GAP outside the tile's edge nearest to the pin box, level with the pin's centre
+proc outside_tile {tile pin_box gap} {
+  set box [$tile getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set edges [list \
+    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap}] $py] \
+    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py] \
+    [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list $x $y]
+}
+
+# Each drive buffer within LIMIT um of its tile clock pin, after legalization
+proc check_tile_drives {limit} {
+  set block [ord::get_db_block]
+  set checked 0
+  foreach pin [get_pins -of_objects [get_cells u_tile*] -filter "name == clk"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set drive ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match "[tile_drive_name $pin]*" [[$other getInst] getName]]} {
+        set drive [$other getInst]
+      }
+    }
+    if {$drive eq ""} {
+      error "balance: [get_full_name $pin] has no drive buffer"
+    }
+    set a [[$drive findITerm Y] getBBox]
+    set b [$iterm getBBox]
+    set distance [expr {(abs(([$a xMin] + [$a xMax]) / 2 - ([$b xMin] + [$b xMax]) / 2)
+                         + abs(([$a yMin] + [$a yMax]) / 2 - ([$b yMin] + [$b yMax]) / 2)) / double([$block getDefUnits])}]
+    puts [format "  %s: %s %.1f um from the pin" [get_full_name $pin] [$drive getName] $distance]
+    if {$distance > $limit} {
+      error "balance: [$drive getName] lies $distance um from [get_full_name $pin], over $limit um"
+    }
+    incr checked
+  }
+  if {$checked != 8} {
+    error "balance: $checked tile clock pins checked, not 8"
+  }
 }
 
 proc tile_drive_name {pin} {

@@ -33,6 +33,7 @@ repair_timing_helper -hold
 detailed_placement
 global_connect
 check_placement -verbose
+check_tile_drives 10
 
 # slack after repair, which the stage's own report predates
 estimate_parasitics -placement
