@@ -352,6 +352,9 @@ Known limitations
   ``u_tile[4]``. The tile's views read an input's path into the tile up to 22.8 ps shorter at SS
   than the tile's cells do (``make port-agreement``), and the ECO repairs on the views' reading,
   so an integrator who times the block through the views needs that margin at the tile inputs.
+  Top run 26, after the release, found the causes in how the tile's views were written and met
+  (``runs/top_26_views.rst``): with the fixes its flat timing passes hold and misses setup by
+  6.2 ps on ``rt_ready[6]``, and its views and hand-off have not been released.
   Every open item stands in ``signoff/pending`` or the README with its figure.
 - The tile's timing views come from OpenSTA's ``write_timing_model``, which sets the SDC's
   derates and port loads aside while it writes. Their delay arcs therefore hold no derate, and the

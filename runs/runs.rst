@@ -299,6 +299,18 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers; DRC and LVS pass
      - 92,377 bounding box
      - ``top_25_release.rst``
+   * - top 26
+     - katabatic, tile 8; views with derated input checks as transition tables and without the
+       SDC's output load, a drive buffer at each tile clock pin; ECO rounds 1 to 4
+     - sign-off (SIGNOFF OPEN, open: levels); flat timing fails (-6.2 setup at SS, hold passes);
+       port agreement fails by one offset (9.3 ps at SS), the views' clock transition
+     - +3.3 (rt_ready[6] into u_tile[6], sign-off)
+     - 0
+     - +3.6 (FF, shift, sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 92,377 bounding box
+     - ``top_26_views.rst``
    * - top 23, second trial
      - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
      - detailed route (own extraction, before any ECO)
