@@ -19,6 +19,26 @@
 # Every check arc in the view must get a value, and every value an arc, or the view is refused.
 # The SDC's input transitions are set back afterwards.
 
+# The clock transition that a tile's views are written at. The tile is closed with its clock
+# port at the SDC's 45 ps, which changes only the latency that all its registers share, and the
+# top drives each tile clock pin from a buffer of its own beside the pin (15 to 18 ps at SS on
+# top run 26). Written at 45 ps, the views placed the tile's registers about 9 ps later at SS
+# than flat timing did, which read every tile input that much worse and every output that much
+# better (top run 26's port agreement), and was the whole of that run's flat setup miss. The
+# views are therefore written at this transition, and limit_clock_transition makes it the
+# clock pin's max_transition, so that the top's electrical checks hold the tree to what the
+# views assume.
+set ::view_clock_transition_ps 22.0
+
+proc set_view_clock_transition {clock_ports} {
+  set ports [get_ports $clock_ports]
+  if {[llength $ports] != [llength $clock_ports]} {
+    error "view checks: clock ports $clock_ports not all found"
+  }
+  set_input_transition $::view_clock_transition_ps $ports
+  puts "view checks: [join $clock_ports {, }] written at a transition of $::view_clock_transition_ps ps"
+}
+
 proc derate_view_checks {lib_file transitions} {
   set clocks [all_clocks]
   if {[llength $clocks] != 1} {

@@ -60,12 +60,13 @@ rename sdc_set_load set_load
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+source [file join [file dirname [info script]] view_checks.tcl]
+set_view_clock_transition clk
 
 write_timing_model -library_name ${design}_$::env(VIEW) -cell_name $design \
   $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib
 
 # The model's checks are written without the SDC's derates: measure them again with them.
-source [file join [file dirname [info script]] view_checks.tcl]
 derate_view_checks $::env(VIEWS_DIR)/${design}_$::env(VIEW).lib [list 10 20 40 $tile_input_transition]
 
 source [file join [file dirname [info script]] pin_limits.tcl]

@@ -79,6 +79,8 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+source $::env(KATABATIC_ROOT)/flow/common/view_checks.tcl
+set_view_clock_transition clk
 
 report_worst_slack -max
 report_worst_slack -min
@@ -87,7 +89,6 @@ report_tns
 write_timing_model -library_name rate_tile_$view -cell_name rate_tile $views_dir/rate_tile_$view.lib
 
 # The model's checks are written without the SDC's derates: measure them again with them.
-source $::env(KATABATIC_ROOT)/flow/common/view_checks.tcl
 derate_view_checks $views_dir/rate_tile_$view.lib [list 10 20 40 $tile_input_transition]
 
 source $::env(KATABATIC_ROOT)/flow/common/pin_limits.tcl

@@ -236,6 +236,10 @@ rename sdc_set_load set_load
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+source [file join $::env(ROOT) flow common view_checks.tcl]
+if {[info exists tile_input_transition]} {
+  set_view_clock_transition clk
+}
 
 set name ${design}_${mode}_[string tolower $corner]
 set written $work/$name.lib
@@ -244,7 +248,6 @@ write_timing_model -library_name $name -cell_name $design $written
 # The model's checks are written without the SDC's derates: measure them again with them, over
 # the input transitions that the tile is closed for. The top's views have two clocks, for which
 # the rule is not written: their checks stay as the model writes them (README, Known weaknesses).
-source [file join $::env(ROOT) flow common view_checks.tcl]
 if {[info exists tile_input_transition]} {
   derate_view_checks $written [list 10 20 40 $tile_input_transition]
 } else {
