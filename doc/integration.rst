@@ -368,9 +368,12 @@ Known limitations
   ``set_load``, which the model counted into every clocked output arc besides the table's own load
   (14.4 ps at SS on ``rt_index[7]``), and without its driving cells. A clocked output arc takes
   the driver's delay at the top's load alone, without the tile's own output net (1.3 fF on
-  ``rt_index[7]``, about 4 ps at SS), so it is optimistic by that much. The tile's clock pin
-  carries ``max_transition`` of 45 ps, the transition that the tile is closed at, and the top
-  drives each tile clock pin from a buffer of its own.
+  ``rt_index[7]``, about 4 ps at SS), so it is optimistic by that much. The top drives each tile
+  clock pin from a buffer of its own beside the pin (15 to 18 ps at SS on top run 26). The views
+  are written at a clock transition of 22 ps and carry it as the clock pin's ``max_transition``;
+  the tile itself is closed at 45 ps, which moves only the latency that all its registers share.
+  Views written at 45 ps placed the tile's registers about 9 ps later at SS than flat timing did
+  (top run 26).
 - The block's own timing models (``katabatic_func_ss.lib`` and the five like it) have two clocks,
   for which the measurement under derates is not written: their input checks are the model's,
   without the 5% derate, and the hand-off log says so for each. An integrator who times the block

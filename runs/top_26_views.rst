@@ -162,10 +162,14 @@ the scatter that the other three causes made.
 What remains
 ------------
 
-- The views hold the tile's clock at one transition. Their checks and clocked output arcs should
-  be tables on the clock pin's transition as well (``related_pin_transition``), measured like the
-  input checks, or be written at the transition that the drive buffers give, with the 45 ps limit
-  kept. Either needs the top run again through its ECO (about 3.5 hours at 8 threads).
+- ``43041b9`` writes the tile's views at a clock transition of 22 ps, the drive buffers' 15 to
+  18 ps with a little over, and makes 22 ps the clock pin's ``max_transition``. Views so written
+  from tile run 8 and read on run 26's databases (func) give flat less hierarchical setup slack of
+  -4.3 to +4.6 ps at SS (run 26's own views: -10.1 to +11.0 ps) and -9.5 to +9.5 ps at FF (-12.8
+  to +13.2 ps), where the two readings' port budget references lie 5.3 ps apart; shift was not
+  read. The top has not been run with them: that is a run from its floorplan through the ECO,
+  about 3.5 hours at 8 threads. Through them, sign-off would read ``rt_ready[6]`` about 6 ps
+  worse than run 26 did, below zero, for the ECO to repair.
 - SIGNOFF PASS stays blocked at both levels by the tile's ``tool:`` row (sdc, driver/*).
 - The block's own hand-off models (two clocks) keep the model's input checks, without derates.
 
