@@ -36,11 +36,11 @@ proc limit_input_transition {lib_file transition_ps clock_pins} {
 
 # Clock transition limit on a block's timing view
 #
-# The block is closed with its clock port at the mode SDC's input transition (45 ps on the
-# tile), and the view's scalar checks and clocked output arcs hold that transition. On top run
-# 25 the tree reached tile clock pins at up to 101 ps at SS, which took the tile's first clock
+# A view's checks and clocked output arcs hold the clock port's transition in its session (the
+# tile's views are written at 22 ps, set_view_clock_transition in view_checks.tcl). On top run
+# 25 the tree reached tile clock pins at up to 114 ps at SS, which took the tile's first clock
 # buffer from 38 to 47 ps, a shift that flat timing sees and the view does not. Each clock pin
-# is limited here to the transition that the loaded SDC gives it, so that the top's electrical
+# is limited here to the transition that the session gives it, so that the top's electrical
 # checks hold the tree to it.
 proc limit_clock_transition {lib_file clock_pins} {
   set stream [open $lib_file]
