@@ -38,7 +38,7 @@ proc limit_input_transition {lib_file transition_ps clock_pins} {
 #
 # A view's checks and clocked output arcs hold the clock port's transition in its session (the
 # tile's views are written at 22 ps, set_view_clock_transition in view_checks.tcl). On top run
-# 25 the tree reached tile clock pins at up to 114 ps at SS, which took the tile's first clock
+# 25 the tree reached tile clock pins at up to 114 ps at SS (estimate), which took the tile's first clock
 # buffer from 38 to 47 ps, a shift that flat timing sees and the view does not. Each clock pin
 # is limited here to the transition that the session gives it, so that the top's electrical
 # checks hold the tree to it.
