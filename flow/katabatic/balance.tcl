@@ -106,10 +106,11 @@ proc balance_tiles {buffer_cell tolerance rounds {calib 0.0}} {
   utl::info FLW 904 "balance: $added delay buffers on tile clock pins"
 }
 
-# Each tile's clock pin gets a buffer of its own, placed at the pin, so that the pin sees the
-# transition that the tile was closed at (its view's max_transition on clk, 45 ps). On top run 25
-# the tree drove the pins from leaf buffers and from the balance's BUFx2, over up to 41 fF, at
-# up to 114 ps at SS (placement estimate on its CTS database). The balance's delay buffers then go in ahead of it (tile_delay_pin).
+# Each tile's clock pin gets a buffer of its own, so that the pin sees the transition that the
+# tile's views are written at and hold as the pin's max_transition (22 ps). On top run 25 the
+# tree drove the pins from leaf buffers and from the balance's BUFx2, over up to 41 fF, at up to
+# 114 ps at SS (placement estimate on its CTS database). The balance's delay buffers then go in
+# ahead of it (tile_delay_pin).
 #
 # Each buffer goes in 1.5 um outside the tile edge nearest to the pin, in the channel: placed on
 # the pin itself, inside the tile's outline, the legalizer took u_tile[0]'s 58 um away to the
