@@ -166,8 +166,11 @@ What remains
   18 ps with a little over, and makes 22 ps the clock pin's ``max_transition``. Views so written
   from tile run 8 and read on run 26's databases (func) give flat less hierarchical setup slack of
   -4.3 to +4.6 ps at SS (run 26's own views: -10.1 to +11.0 ps) and -9.5 to +9.5 ps at FF (-12.8
-  to +13.2 ps), where the two readings' port budget references lie 5.3 ps apart; shift was not
-  read. The top has not been run with them: that is a run from its floorplan through the ECO,
+  to +13.2 ps), where the two readings' port budget references lie 5.3 ps apart. In shift they
+  give -4.2 to +4.4 ps at SS and -12.2 to +12.2 ps at FF, where the references lie 7.9 ps apart
+  (flat timing's scan clock reference at 344.5 ps, the hierarchical one's at 336.6 ps): at FF,
+  port agreement's 10 ps bound would still fail in shift, on the references, which the clock
+  stage's calibration aligns at SS only. The top has not been run with them: that is a run from its floorplan through the ECO,
   about 3.5 hours at 8 threads. Through them, sign-off would read ``rt_ready[6]`` about 6 ps
   worse than run 26 did, below zero, for the ECO to repair.
 - SIGNOFF PASS stays blocked at both levels by the tile's ``tool:`` row (sdc, driver/*).
