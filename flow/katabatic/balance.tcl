@@ -236,3 +236,82 @@ proc balance_register_tree {mux_inst buffer_cell tolerance limit} {
   }
   utl::info FLW 905 "balance: $added delay buffers at the register tree's root"
 }
+
+# The register clock pins below a clock gate's output, through the tree's buffers and
+# inverters, as the timer names them.
+proc gate_sinks {gate} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set sinks {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        # The database escapes the brackets of a bus bit; the timer's names don't.
+        lappend sinks [string map {\\ {}} "[$load getName]/CLK"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The tree builder gives each gated clock net a tree of its own below its gate and does not
+# balance it against the ungated registers: on top run 27 the hub's core registers behind the
+# cost broadcast's and the register sync's gates sat 40 to 85 ps ahead of the ungated ones
+# (extraction, SS), with no register within 19 ps of the mean, so that the port budgets'
+# reference (at_mean_arrival, the register nearest the mean) lay 21 ps off it and changed group
+# between sessions. Delay buffers go in ahead of each such gate's clock pin until its registers'
+# mean is within the tolerance of the ungated registers' at the slow corner.
+proc balance_gated_trees {clock buffer_cell tolerance limit} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+  }
+  set added 0
+  for {set round 0} {$round < $limit} {incr round} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set slow {}
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} { dict set slow [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}] }
+    }
+    set gated {}
+    set groups {}
+    foreach gate $gates {
+      set times {}
+      foreach sink [gate_sinks $gate] {
+        if {[dict exists $slow $sink]} { lappend times [dict get $slow $sink]; dict set gated $sink 1 }
+      }
+      if {[llength $times]} { dict set groups $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+    }
+    set free {}
+    dict for {sink time} $slow { if {![dict exists $gated $sink]} { lappend free $time } }
+    if {![llength $free]} { error "balance: $clock reaches no ungated hub register" }
+    set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set early {}
+    dict for {gate mean} $groups {
+      puts [format "  gated tree %-40s %3d registers, mean %6.1f ps, ungated %6.1f ps (%d)" $gate \
+        [llength [gate_sinks $gate]] $mean $free_mean [llength $free]]
+      if {$mean < $free_mean - $tolerance} { lappend early $gate }
+    }
+    if {![llength $early]} break
+    foreach gate $early {
+      set inst [$block findInst $gate]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list [get_pins $gate/CLK]] \
+        -buffer_name [string map {. _} $gate]_delay$round \
+        -location [list [expr {$x / double([$block getDefUnits])}] [expr {$y / double([$block getDefUnits])}]]
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 907 "balance: $added delay buffers ahead of $clock's clock gates"
+}

@@ -10,6 +10,10 @@ estimate_parasitics -placement
 report_balance
 drive_tile_clocks BUFx6f_ASAP7_75t_L
 report_balance
+# The hub's gated trees to its ungated registers, so that the port budgets' reference, the hub
+# register nearest the mean, lies at the mean (balance.tcl, balance_gated_trees)
+balance_gated_trees core_clk BUFx2_ASAP7_75t_L 10 6
+report_balance
 # KATABATIC_HUB_CALIB_PS (backend.mk) aims the tile registers that much ahead of the hub's
 # estimated mean; empty, at it.
 set hub_calib [expr {[env_var_exists_and_non_empty KATABATIC_HUB_CALIB_PS] ? $::env(KATABATIC_HUB_CALIB_PS) : 0.0}]
