@@ -354,7 +354,12 @@ Known limitations
   so an integrator who times the block through the views needs that margin at the tile inputs.
   Top run 26, after the release, found the causes in how the tile's views were written and met
   (``runs/top_26_views.rst``): with the fixes its flat timing passes hold and misses setup by
-  6.2 ps on ``rt_ready[6]``, and its views and hand-off have not been released.
+  6.2 ps on ``rt_ready[6]``, and its views and hand-off have not been released. Top run 27, on
+  views written at the drive buffers' 22 ps clock transition (``runs/top_27_views22.rst``),
+  misses flat setup by 0.1 ps on ``pt_valid[0]``; there the port budgets' reference of the
+  hierarchical reading lies 21 ps before the hub's mean clock arrival at SS, since the hub's
+  gated and ungated registers fall in two groups, so an integrator who times the block through
+  its views at that reference reads the inputs that much better than flat timing does.
   Every open item stands in ``signoff/pending`` or the README with its figure.
 - The tile's timing views come from OpenSTA's ``write_timing_model``, which sets the SDC's
   derates and port loads aside while it writes. Their delay arcs therefore hold no derate, and the

@@ -311,6 +311,18 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers; DRC and LVS pass
      - 92,377 bounding box
      - ``top_26_views.rst``
+   * - top 27
+     - katabatic, tile 8; run 26's flow with the views written at a 22 ps clock transition; ECO
+       rounds 1 to 5
+     - sign-off (SIGNOFF OPEN, open: levels); flat timing fails (-0.1 setup at SS, hold passes);
+       port agreement fails by up to 30.0 ps, the hierarchical reference 21 ps before the mean
+     - +4.5 (core_reset_q into u_tile[7], sign-off)
+     - 0
+     - +8.0 (FF, func, sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 92,377 bounding box
+     - ``top_27_views22.rst``
    * - top 23, second trial
      - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
      - detailed route (own extraction, before any ECO)
