@@ -323,6 +323,16 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers; DRC and LVS pass
      - 92,377 bounding box
      - ``top_27_views22.rst``
+   * - top 28
+     - katabatic, tile 8; run 27's flow with the hub's gated trees balanced (``fc20cc4``)
+     - detailed route (own extraction, before any ECO); the ECO and sign-off not finished
+     - -2.4 (pt_valid[5])
+     - -2.4
+     - -11.9 (FF)
+     - 0
+     - 0 router markers
+     - 92,377 bounding box
+     - ``top_27_views22.rst`` (What follows)
    * - top 23, second trial
      - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
      - detailed route (own extraction, before any ECO)

@@ -148,4 +148,24 @@ then spanned 599.5 to 617.6 ps at SS where they had spanned 537.6 to 615.6 ps in
 (estimate); the tile pins took 14 delay buffers where they had taken 7, and the stage's own
 reading was setup -47.1 ps, TNS -157.7 ps (run 27: -50.8 and -647.3 ps). The setup margins of
 the gated registers' paths are wide: from the cost broadcast to the tiles 222 ps or more, from the
-register sync's copy registers 153 ps (run 27, round 3, SS). That change has not been routed.
+register sync's copy registers 153 ps (run 27, round 3, SS).
+
+Top run 28 ran that change from ``fc20cc4`` (``make signoff NUM_CORES=6 KATABATIC_THREADS=6
+SIGNOFF_CORES=6``, run 27's tile build copied in). Its clock stage repeated the trial above to
+the figure. Global route: 0 overflow, setup -59.9 ps, hold +15.2 ps (estimate). Detailed route:
+0 markers, 2,102 s at 6 threads, 546,253 um. Read with the same probe on the router's database
+and the ECO's first extraction, before any ECO:
+
+.. code-block:: text
+
+   clock arrival at SS (ps)   registers
+   570 to 580                     113
+   580 to 590                     190
+   590 to 600                      76
+   mean 585.2 ps; reference u_ctx_unit.g_context[2].state1_q[8] at 585.2 ps (+0.0 ps)
+   at FF: 325 to 355 ps, mean 340.5 ps; reference at 340.5 ps (+0.0 ps)
+
+The hub's core registers form one group, and the reference lies at the mean at both corners.
+The ECO's first round read setup -2.4 ps (``pt_valid[5]``) and hold -11.9 ps there. Run 28's ECO
+and sign-off had not finished when this record was written; its figures are not in
+``runs/signoff.csv``.
