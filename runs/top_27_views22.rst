@@ -1,5 +1,5 @@
 Top run 27: tile views at the clock transition of the drive buffers
-==================================================================
+===================================================================
 
 Top run 27 is the first top run on views written at a 22 ps clock transition (``43041b9``), in
 place of the tile SDC's 45 ps, so that the views place the tile's registers where the drive
