@@ -95,9 +95,15 @@ set_max_delay 888.8 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Domain crossings
-# core_clk and reg_clk are asynchronous. Every crossing goes through the reg_sync handshake, which holds the
-# data for at least two cycles of the receiving clock after the synchronized request, so each direction is
-# bounded to one core period (skew across the data bus) instead of being cut by a clock group.
+# core_clk and reg_clk are asynchronous. Every crossing between them goes through the reg_sync handshake.
+# The launch copy changes only when the register side raises a request, and the core takes it at the rise
+# of its synchronized request, two or more core cycles later. The counter snapshot changes only in the core
+# cycle in which the acknowledge rises, and the register side takes it on its synchronized acknowledge, two
+# or more reg_clk cycles later, before the core can capture again. A core reset does not move the
+# acknowledge, and a register reset, held at least 4 reg_clk cycles, lasts until the core has let the
+# acknowledge of an open round fall. Each direction's data is therefore still for at least two cycles of
+# the receiving clock when it is taken, and is bounded to one core period (skew across the data bus)
+# instead of being cut by a clock group.
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay 888.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Hold across the handshake is not a single-edge relation between the two clocks.

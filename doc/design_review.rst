@@ -156,9 +156,12 @@ specification.
    * - R13
      - It was open whether a core reset alone cleared the core's copy of the slice parameters.
      - medium
-     - The reset clears the copy, and the continuous handshake reloads it from the register file
-       before ``cm_ready`` rises.
-     - bench run core_reset
+     - The reset clears the copy, and a handshake round launched after the release reloads it
+       from the register file before ``cm_ready`` rises. The reset does not move the handshake's
+       acknowledge, so the counter snapshot stands still while the register side takes it.
+     - bench run core_reset (writes during a 400-cycle reset, power-up programmed before the
+       core's release, register resets overlapping the release, pulses of 4 to 13 cycles in every
+       phase of the round), with the snapshot and capture assertions in ``rtl/reg_sync.sv``
    * - R14
      - Predictors rounded to quarter-pel by the sender and again in the tile could give a
        different MVD from VVC's. A predictor of 9/16 pel under integer AMVR rounds to 1 pel once,
@@ -230,7 +233,8 @@ the requirements, the plan and the interface only.
      - After a core reset a ``COUNTS`` read could return the snapshot from before the reset,
        and a later read a smaller value, against the rule that counts never decrease.
      - low
-     - The interface now gives that window (at most 24 ``reg_clk`` cycles after the reset ends).
+     - The interface now gives that window (until the first round after the reset, within 24
+       ``reg_clk`` cycles after the later of the two domains' release edge 2).
      - bench runs core_reset and stale
    * - R20
      - A bi-predicted affine AMVP block codes more bins than a commit carries.

@@ -438,8 +438,8 @@ port is in reset the port accepts nothing and ``rt_valid`` and ``rp_ack`` stay l
 
 A core reset alone clears the tiles' queues and cost sets, the context states and shift indices,
 the counters and the core copy of the slice parameters, and keeps the register file. After it the
-core copy is reloaded from the register file by the handshake before ``cm_ready`` rises, so
-software need not write the registers again. Every transfer is stale until the cost set of the
+core copy is reloaded from the register file by a handshake round launched after the release,
+before ``cm_ready`` rises, so software need not write the registers again. Every transfer is stale until the cost set of the
 first commit after the reset has arrived.
 
 A register reset alone returns the registers to their reset values and the write count to 0, and

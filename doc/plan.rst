@@ -382,8 +382,8 @@ derates.
 
 The constraints do not put ``core_clk`` and ``reg_clk`` in asynchronous clock groups, because that
 would leave the crossings between them untimed. Every crossing goes through the ``reg_sync``
-handshake, which holds its data for at least two cycles of the receiving clock after the
-synchronized request. Each direction is therefore bounded by ``set_max_delay 888.8
+handshake, whose data stands still for at least two cycles of the receiving clock before the
+receiving side takes it, across a reset of either domain too. Each direction is therefore bounded by ``set_max_delay 888.8
 -ignore_clock_latency``, one core period of skew across the bus, and its hold check is removed
 with ``set_false_path -hold``, since hold across the handshake is not a relation between two
 edges. The reset pins ``core_rst_n`` and ``reg_rst_n`` get the same bound into their
@@ -427,7 +427,7 @@ A reset of one domain leaves the other running:
 
 - A core reset alone clears the tiles' queues and cost sets, the context states and shift
   indices, the counters and the core copy of the slice parameters. The register file is kept, and
-  the handshake reloads the copy from it before ``cm_ready`` rises. Transfers are stale until the
+  a handshake round launched after the release reloads the copy from it before ``cm_ready`` rises. Transfers are stale until the
   first commit after the reset has reached the tiles.
 - A register reset alone returns the registers and the write count to their reset values. The
   counters and the core copy are kept, and the handshake then copies the reset values into the
@@ -1102,8 +1102,11 @@ logic behind its port is in reset.
        the old slice's second-to-last block and 4 cycles before its last, no commit kept waiting,
        and the new slice's first two blocks tagged with the slice-start commit's epoch
    * - ``core_reset``
-     - core reset alone in mid-traffic with minimum and long pulses, a commit held through the
-       reset and accepted in the first cycle ``cm_ready`` rises, registers kept, copy reloaded
+     - power-up with the registers programmed before the core's release; core reset alone in
+       mid-traffic with pulses of 4, 60 and 400 cycles, and of 4 to 13 cycles begun in every phase
+       of the handshake round; slice parameters written during a reset; register resets
+       overlapping the core's release; a commit held through the reset and accepted in the first
+       cycle ``cm_ready`` rises, with the reloaded copy's costs checked; registers kept
    * - ``reg_reset``
      - register reset alone under back-to-back reads, a write held across it, first access after
        release, core copy and counters kept

@@ -2,8 +2,18 @@
 // core's counters come back, through one continuous four-phase handshake. The
 // register side launches a held copy of the parameters with its request and
 // captures the core's counter snapshot when the acknowledge arrives. The core
-// side loads its copy when the synchronized request rises and holds the
-// snapshot for as long as its acknowledge is high.
+// side loads its copy and its snapshot at a rise of the synchronized request
+// seen out of core reset, in the cycle in which its acknowledge rises, and the
+// snapshot then stands still until the register side has taken it and a new
+// round has begun.
+//
+// The acknowledge follows the synchronized request through a core reset, so the
+// reset never moves the handshake: rounds go on, the core takes nothing from
+// them, and after the release it loads only a round launched after it. A
+// register reset drops the request and blocks a new launch for at least three
+// reg_clk edges, by which time the core has let the acknowledge of an open round
+// fall (within four core cycles), so the register side never takes that
+// acknowledge for a new round.
 module reg_sync (
   input  logic              scan_en,
 
@@ -122,12 +132,10 @@ module reg_sync (
 
   assign capture = request_sync & ~acknowledge_q & core_reset_n;
 
+  // No reset: a round open at a core reset closes on the register side with the
+  // snapshot taken before the reset.
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
-      acknowledge_q <= 1'b0;
-    end else begin
-      acknowledge_q <= request_sync;
-    end
+    acknowledge_q <= request_sync;
   end
 
   // Core copy. The launch copy crosses unsynchronized, so it is taken only
@@ -165,6 +173,37 @@ module reg_sync (
   always_ff @(posedge snapshot_clock) begin
     snapshot_stale <= stale_count;
     snapshot_overflow <= overflow_count;
+  end
+
+  // Simulation checks; synthesis removes the assertions and the registers that only they read.
+  //
+  // The register side acts on the acknowledge that its synchronizer's first stage sampled two
+  // edges earlier. The snapshot that it takes must not have changed since that edge.
+  logic [31:0] snapshot_seen_q;
+  logic [31:0] snapshot_seen_qq;
+
+  always_ff @(posedge reg_clock) begin
+    snapshot_seen_q <= {snapshot_overflow, snapshot_stale};
+    snapshot_seen_qq <= snapshot_seen_q;
+  end
+
+  always_ff @(posedge reg_clock) begin
+    if (snapshot_take) begin
+      assert ({snapshot_overflow, snapshot_stale} == snapshot_seen_qq && snapshot_seen_q == snapshot_seen_qq);
+    end
+  end
+
+  // The core captures only at a rise of the synchronized request.
+  logic request_sync_q;
+
+  always_ff @(posedge core_clock) begin
+    request_sync_q <= request_sync;
+  end
+
+  always_ff @(posedge core_clock) begin
+    if (capture) begin
+      assert (!request_sync_q);
+    end
   end
 
 endmodule

@@ -53,25 +53,25 @@ reason = "four-phase handshake between the register and core domains, two stages
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_clk_rst.u_reg_reset_sync.u_stage1"]
-reason = "asynchronous assertion, synchronized release in the register domain"
+reason = "asynchronous pin; both edges pass the two-flop synchronizer and the register domain's reset register"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clk_rst.u_core_reset_sync.u_stage1"]
-reason = "asynchronous assertion, synchronized release in the core domain"
+reason = "asynchronous pin; both edges pass the two-flop synchronizer and the core domain's reset register"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_sync.launch_qp", "u_reg_sync.launch_init", "u_reg_sync.launch_shift"]
 to = ["u_reg_sync.copy_qp", "u_reg_sync.copy_init", "u_reg_sync.copy_shift"]
-reason = "held while the request is high; the core copy's clock gate opens on the synchronized request"
+reason = "changes only when the register side raises a request; the core copy's clock gate opens at the rise of the synchronized request, out of core reset, two or more core cycles later"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_sync.snapshot_stale", "u_reg_sync.snapshot_overflow"]
 to = ["u_reg_sync.status_stale", "u_reg_sync.status_overflow"]
-reason = "held while the acknowledge is high; the status registers' clock gate opens on the synchronized acknowledge"
+reason = "changes only in the core cycle in which the acknowledge rises, which a core reset does not move; the status registers' clock gate opens on the synchronized acknowledge, two or more reg_clk cycles later, before the core can capture again"
 
 [[crossing]]
 scheme = "static"

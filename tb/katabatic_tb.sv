@@ -186,6 +186,8 @@ module katabatic_tb;
   bit core_pin_low = 1'b1;
   int unsigned core_fall = 0;
   int unsigned core_rise = 0;
+  realtime core_rise_time = 0;
+  bit reload_checked = 1'b1;
   int unsigned core_flush_edge = 0;
   bit core_armed = 1'b0;
   int unsigned core_resets = 0;
@@ -251,6 +253,7 @@ module katabatic_tb;
   int unsigned reg_rise = 0;
   realtime reg_rise_time = 0;
   realtime reg_fall_time = 0;
+  realtime last_write_time = 0;
   int unsigned reg_flush_edge = 0;
   bit reg_armed = 1'b0;
   bit reg_sampled = 1'b0;
@@ -474,6 +477,36 @@ module katabatic_tb;
     cm_offering = 1'b0;
   endfunction
 
+  // cm_ready reopens after a core reset within 24 reg_clk cycles of the later of the two domains'
+  // release edge 2, with one edge of each allowed for the synchronizers' uncertainty.
+  function automatic realtime reload_deadline();
+    realtime release_time;
+    release_time = core_rise_time + 3 * period_ns;
+    if (reg_rise_time + 3 * 2 * REG_HALF > release_time) release_time = reg_rise_time + 3 * 2 * REG_HALF;
+    return release_time + RELOAD_REG_CYCLES * 2 * REG_HALF;
+  endfunction
+
+  // After a core reset the core copy is reloaded from the register file by a handshake round
+  // launched after the release, before cm_ready rises. Where the register logic is surely in
+  // reset when the core logic leaves it (edges 2 and 3 of each domain), no such round can come
+  // before the register logic's release. A write acknowledged after the core's release may or may
+  // not be in the copy.
+  function automatic void reload_copy();
+    bit register_held;
+    register_held = reg_fall_time > 0 && reg_fall_time + 3 * 2 * REG_HALF <= core_rise_time + 2 * period_ns &&
+                    (reg_pin_low || reg_rise_time + 2 * 2 * REG_HALF >= core_rise_time + 3 * period_ns);
+    if (register_held && (reg_pin_low || $realtime < reg_rise_time + 2 * 2 * REG_HALF)) begin
+      fail("cm_ready rose while the register logic was in reset, with no handshake round since the core reset");
+      copy_known = 1'b0;
+    end else if (last_write_time > core_rise_time) begin
+      copy_known = 1'b0;
+    end else begin
+      copy_params = reg_params;
+      copy_known = 1'b1;
+      known_writes = reg_writes;
+    end
+  endfunction
+
   function automatic void check_commit_link(int unsigned k);
     bit handshake;
     bit ready_due;
@@ -486,11 +519,14 @@ module katabatic_tb;
     if (!cm_open && cm_ready && k >= core_flush_edge) begin
       cm_open = 1'b1;
       cm_reopen_edge = k;
+      reload_checked = 1'b1;
+      reload_copy();
     end
-    if (!cm_open && !core_pin_low &&
-        k == core_rise + 3 + int'($ceil(RELOAD_REG_CYCLES * 2 * REG_HALF / period_ns)))
-      fail($sformatf("cm_ready not reopened within %0d reg_clk cycles of the release seen in cycle %0d",
+    if (!cm_open && !reload_checked && !core_pin_low && !reg_pin_low && $realtime > reload_deadline()) begin
+      reload_checked = 1'b1;
+      fail($sformatf("cm_ready not reopened within %0d reg_clk cycles of the later release (core release seen in cycle %0d)",
                      RELOAD_REG_CYCLES, core_rise));
+    end
     if (cm_open && !(k >= core_fall && k < core_flush_edge)) begin
       ready_due = !have_last_commit || k > last_commit_edge + 3;
       if (cm_ready != ready_due)
@@ -975,6 +1011,8 @@ module katabatic_tb;
     end
     if (core_rst_n && !core_pin_last) begin
       core_rise = core_edge;
+      core_rise_time = $realtime;
+      reload_checked = 1'b0;
       core_pin_low = 1'b0;
     end
     core_pin_last = core_rst_n;
@@ -1017,6 +1055,7 @@ module katabatic_tb;
     reg_edge++;
     if (!reg_rst_n && reg_pin_last) begin
       reg_fall = reg_edge;
+      reg_fall_time = $realtime;
       reg_flush_edge = reg_edge + 4;
       reg_pin_low = 1'b1;
     end
@@ -1072,6 +1111,7 @@ module katabatic_tb;
     end
     reg_writes++;
     copy_known = 1'b0;
+    last_write_time = $realtime;
   endfunction
 
   realtime last_ack_time = 0;
@@ -1261,6 +1301,27 @@ module katabatic_tb;
     core_cycles(4);
     core_rst_n = 1'b1;
     wait_commit_ready();
+  endtask
+
+  // Power-up with the registers programmed while the core is still in reset. The slice start is
+  // offered from the core's release on and must be accepted in the first cycle that cm_ready allows,
+  // with the programmed parameters in the core copy.
+  task automatic bring_up_programmed(slice_params_t params, output int unsigned accepted);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_cycles(10);
+    reg_rst_n = 1'b1;
+    reg_cycles(6);
+    write_slice(params);
+    reg_cycles(2);
+    commit_edges.delete();
+    queue_start('0, 0);
+    core_cycles(4);
+    core_rst_n = 1'b1;
+    wait_commits_idle();
+    if (commit_edges.size() != 1 || !cm_open || commit_edges[0] != cm_reopen_edge)
+      fail("the slice start offered at power-up was not accepted in the first cycle cm_ready rose");
+    accepted = last_commit_edge;
   endtask
 
   task automatic open_slice(output int unsigned accepted);
@@ -1815,19 +1876,19 @@ module katabatic_tb;
     gap_max = 10;
     present_percent = 100;
     ready_percent = 85;
-    write_slice(make_params(45, 40, 6, 20, 1, 50, 11));
-    wait_copy();
-    open_slice(start);
+    bring_up_programmed(make_params(45, 40, 6, 20, 1, 50, 11), start);
     start_commits(start + 8);
     start_traffic(start + 8);
+    wait_copy();
     core_cycles(150);
 
-    // minimum then long pulse, each with a commit in flight
-    for (int pulse = 0; pulse < 2; pulse++) begin
+    // minimum pulse with a slice start, long pulse with a block commit, and a longer pulse with a
+    // slice start and the slice parameters written while the core is in reset
+    for (int pulse = 0; pulse < 3; pulse++) begin
       bit first;
       int length;
-      first = pulse == 0;
-      length = pulse == 0 ? 4 : 60;
+      first = pulse != 1;
+      length = pulse == 0 ? 4 : pulse == 1 ? 60 : 400;
       auto_commit = 1'b0;
       wait_commits_idle();
       while (core_edge < last_commit_edge + 3) core_cycles(1);
@@ -1839,6 +1900,10 @@ module katabatic_tb;
           reg_expect(ADDR_SLICE_QP, register_value(ADDR_SLICE_QP));
           reg_expect(ADDR_CTX_FLAG, register_value(ADDR_CTX_FLAG));
         end
+        if (pulse == 2) begin
+          reg_cycles(4);
+          write_slice(make_params(36, 17, 5, 41, 14, 59, 3));
+        end
       join
       wait_commits_idle();
       if (commit_edges.size() != 1 || !cm_open || commit_edges[0] != cm_reopen_edge)
@@ -1846,7 +1911,7 @@ module katabatic_tb;
       else
         note($sformatf("reset released in cycle %0d, cm_ready reopened in cycle %0d", core_rise,
                        cm_reopen_edge));
-      if (!first) begin
+      if (pulse == 1) begin
         // an ordinary commit on the cleared states, then the slice start
         core_cycles(4);
         send_start('0, accepted);
@@ -1864,19 +1929,45 @@ module katabatic_tb;
       core_cycles(120);
     end
 
-    // short pulses released at staggered times
+    // resets of 16 to 49 cycles with a write acknowledged while the core is in reset, released at
+    // staggered times after it: the slice start accepted when cm_ready reopens uses the written QP,
+    // although a handshake round launched before the write may still be open at the release
+    for (int i = 0; i < 12; i++) begin
+      slice_params_t params;
+      auto_commit = 1'b0;
+      wait_commits_idle();
+      core_cycles(i);
+      commit_edges.delete();
+      params = reg_params;
+      params.qp = 6'(20 + i);
+      fork
+        core_reset_pulse(16 + 3 * i, 1'b1, 1'b1);
+        begin
+          @(negedge core_clk);
+          reg_write(ADDR_SLICE_QP, {26'd0, params.qp});
+        end
+      join
+      wait_commits_idle();
+      if (commit_edges.size() != 1 || !cm_open || commit_edges[0] != cm_reopen_edge)
+        fail("the slice start held through the reset was not accepted in the first cycle cm_ready rose");
+      start_commits(core_edge + 8);
+      core_cycles(40);
+    end
+
+    // short pulses of 4 to 13 cycles begun at staggered times, so that they start in every phase of
+    // the handshake round
     begin
       int delay;
       int earliest;
       int latest;
       earliest = 1000;
       latest = 0;
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < 60; i++) begin
         auto_commit = 1'b0;
         wait_commits_idle();
         core_cycles(i);
         commit_edges.delete();
-        core_reset_pulse(4 + i % 4, 1'b1, 1'b1);
+        core_reset_pulse(4 + (i * 7) % 10, 1'b1, 1'b1);
         wait_commits_idle();
         if (commit_edges.size() != 1 || !cm_open || commit_edges[0] != cm_reopen_edge) begin
           fail("the slice start held through the reset was not accepted in the first cycle cm_ready rose");
@@ -1887,8 +1978,35 @@ module katabatic_tb;
         end
         start_commits(core_edge + 8);
       end
-      note($sformatf("48 releases: cm_ready reopened %0d to %0d cycles after the release was seen", earliest,
+      note($sformatf("60 releases: cm_ready reopened %0d to %0d cycles after the release was seen", earliest,
                      latest));
+    end
+
+    // register resets that overlap the release of a short core reset: the slice start accepted
+    // when cm_ready reopens uses the register file's reset values
+    for (int i = 0; i < 6; i++) begin
+      write_slice(make_params(38, 12, 9, 33, 2, 21, 6));
+      wait_copy();
+      auto_commit = 1'b0;
+      wait_commits_idle();
+      core_cycles(i);
+      commit_edges.delete();
+      fork
+        begin
+          reg_rst_n = 1'b0;
+          reg_cycles(4);
+          reg_rst_n = 1'b1;
+        end
+        begin
+          #(2.4 * i);
+          core_reset_pulse(4 + i % 5, 1'b1, 1'b1);
+        end
+      join
+      wait_commits_idle();
+      if (commit_edges.size() != 1 || !cm_open || commit_edges[0] != cm_reopen_edge)
+        fail("the slice start held through the overlapping resets was not accepted in the first cycle cm_ready rose");
+      start_commits(core_edge + 8);
+      core_cycles(60);
     end
     core_cycles(60);
     check_counts_exact();
