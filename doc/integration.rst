@@ -222,14 +222,15 @@ Register port).
    * - 6
      - ``STATUS``
      - RO
-     - parameter write count, the count the core copy holds, and whether the copy is valid
+     - parameter write count, the count the core copy holds, and whether a handshake round has
+       completed since the register reset
 
 The stale counter counts every transfer on any tile's rate link that left with ``rt_stale`` set,
 which means motion search tagged a block with an epoch that no tile held. The overflow counter
 counts commits whose bin counts were above 4, 4 or 2, which means mode decision sent more bins than
 regular AMVP can have. Both saturate at 65,535 and only a core reset clears them. A read of
-``COUNTS`` returns a snapshot at most one handshake round old (24 ``reg_clk`` cycles), so a
-nonzero value tells software that the chip's sequencing is off, not exactly when.
+``COUNTS`` returns the counters as they stood at most 24 ``reg_clk`` cycles before the edge at
+which the read is sampled, so a nonzero value tells software that the chip's sequencing is off, not exactly when.
 
 Epochs and tagging
 ------------------
@@ -250,7 +251,7 @@ Every slice has two commits with ``cm_first`` at 1: the slice-start commit and t
 block commit. The block tells them apart by their order.
 
 #. Software writes ``SLICE_QP`` and the three context registers for the next slice, and polls
-   ``STATUS`` until the count held by the core copy equals the write count.
+   ``STATUS`` until bit 16 is 1 and the count held by the core copy equals the write count.
 #. Mode decision sends the slice-start commit with ``cm_first`` at 1. Its counts are ignored and
    never counted as overflow. It latches the initial states and shift indices from the core copy,
    and its cost set carries the initial states' costs under its own epoch.

@@ -273,7 +273,8 @@ The commit latency is therefore exactly 8 cycles. For example, with commits acce
      - 4, 5
 
 Search can therefore run one block ahead of commit: epoch *e* serves transfers accepted from 8 to
-at least 23 cycles after its commit.
+at least 23 cycles after its commit while commits come 8 cycles apart. A block commit followed 4
+cycles later by a slice-start commit serves 8 to 15 cycles after it.
 
 Commit link and context unit
 ----------------------------
@@ -328,7 +329,8 @@ Register port
 The register port runs on ``reg_clk``. A request is sampled when ``rp_req`` is high and
 ``rp_ack`` is low. ``rp_ack`` is then high for exactly one cycle, in the next ``reg_clk`` cycle,
 with ``rp_rdata``. A write takes effect at the edge on which the request is sampled. The requester
-holds ``rp_we``, ``rp_addr`` and ``rp_wdata`` until it sees ``rp_ack``, and may hold ``rp_req``
+holds ``rp_we``, ``rp_addr`` and ``rp_wdata`` until it sees ``rp_ack``. They are read only at
+the edge at which the request is sampled, so they may change in the ``rp_ack`` cycle. It may hold ``rp_req``
 high to issue the next request, which is then sampled in the cycle after the acknowledge. Reads
 and writes of unlisted addresses are acknowledged, writes to them and to read-only registers are
 ignored, and reads return 0. On a write, ``rp_rdata`` returns the register's value from before the write.
@@ -375,7 +377,8 @@ ignored, and reads return 0. On a write, ``rp_rdata`` returns the register's val
    * - 6
      - ``STATUS``
      - RO
-     - 7:0 parameter write count, 15:8 write count held by the core copy, 16 core copy valid
+     - 7:0 parameter write count, 15:8 write count held by the core copy, 16 handshake round
+       completed since the register reset
      - 0
 
 Unused bits of a register read as 0 and ignore writes. QP values above 63 cannot be written, and
@@ -389,11 +392,12 @@ copy of them, refreshed by a request/acknowledge handshake that repeats continuo
 side offers a snapshot of all four registers and its write count, the core side takes it, and the
 core side answers with a snapshot of its counters, which ``COUNTS`` and ``STATUS`` return. Every
 write to ``SLICE_QP`` to ``CTX_FLAG`` increments the parameter write count (bits 7:0 of
-``STATUS``, wrapping at 256). A write has reached the core copy once ``STATUS`` bits 15:8 equal the
-write count read back after it, and software polls for that before sending the slice-start
-commit. ``STATUS`` bit 16 is 1 once a handshake round has completed since the last register
-reset. A core reset does not clear it, because the core's readiness after a core reset is shown by
-``cm_ready``. The copy is used only when a slice-start commit is accepted, so a write that arrives
+``STATUS``, wrapping at 256). A write has reached the core copy once ``STATUS`` bit 16 is 1 and
+bits 15:8 equal the write count read back after it, and software polls for that before sending the
+slice-start commit. ``STATUS`` bit 16 is 1 once a handshake round has completed since the last
+register reset, within 24 ``reg_clk`` cycles after the later of the two domains' release edge 2. A
+core reset does not clear ``STATUS``, because the core's readiness after a core reset is shown by
+``cm_ready``, and a write that bits 15:8 have shown is in the copy reloaded after a core reset. The copy is used only when a slice-start commit is accepted, so a write that arrives
 while a slice is committing changes nothing until the next slice starts. Two registers written in
 either order give the same copy once both have arrived.
 
@@ -403,10 +407,11 @@ Counters
 The stale counter counts every transfer on any tile's rate link with ``rt_stale`` set, up to 8 in a
 cycle, and the overflow counter counts commits with a count above its limit. Both saturate at
 65,535 and are cleared only by a core reset. ``COUNTS`` returns a snapshot taken by the core within
-the last handshake round, so a read while the counters run returns a value at most one round old
-(at most 24 ``reg_clk`` cycles). Counts read in two successive reads never decrease, unless a core or
+the last handshake round, so a read while the counters run returns the counters as they stood at
+most 24 ``reg_clk`` cycles before the edge at which the read is sampled. Counts read in two successive reads never decrease, unless a core or
 register reset came between them. After a core reset ends, a read can still return the snapshot
-taken before the reset until the next round completes (at most 24 ``reg_clk`` cycles).
+taken before the reset until the next round completes, within 24 ``reg_clk`` cycles after the
+later of the two domains' release edge 2.
 
 Resets
 ------
@@ -425,7 +430,8 @@ by one cycle because the pin is asynchronous.
      - Reopens in the cycle after release edge
    * - ``cm_ready``
      - 2
-     - 2 at the earliest, once the core copy has been reloaded (within one handshake round, at most 24 ``reg_clk`` cycles)
+     - 2 at the earliest, once the core copy has been reloaded, within 24 ``reg_clk`` cycles after
+       the later of the two domains' release edge 2
    * - ``pt_ready``, ``rt_valid``
      - 3
      - 3
@@ -443,9 +449,10 @@ before ``cm_ready`` rises, so software need not write the registers again. Every
 first commit after the reset has arrived.
 
 A register reset alone returns the registers to their reset values and the write count to 0, and
-keeps the core copy and the counters. The handshake then copies the reset values into the core, so
-the next slice-start commit after a register reset uses the reset values unless software writes
-the registers first.
+keeps the core copy and the counters. The handshake then copies the reset values into the core and
+``STATUS`` bit 16 rises, so a slice-start commit accepted once bit 16 is 1 again uses the reset
+values unless software writes the registers first. One accepted earlier can use the copy from
+before the reset.
 
 In shift mode (``test_mode`` and ``scan_en`` at 1) both synchronized resets are held inactive and
 ``scan_clk`` clocks both domains.
