@@ -1929,22 +1929,19 @@ module katabatic_tb;
       core_cycles(120);
     end
 
-    // resets of 16 to 49 cycles with a write acknowledged while the core is in reset, released at
-    // staggered times after it: the slice start accepted when cm_ready reopens uses the written QP,
+    // resets of 12 and 13 cycles, each with a write acknowledged shortly before the release, begun
+    // at staggered times: the slice start accepted when cm_ready reopens uses the written QP,
     // although a handshake round launched before the write may still be open at the release
-    for (int i = 0; i < 12; i++) begin
-      slice_params_t params;
+    for (int i = 0; i < 24; i++) begin
       auto_commit = 1'b0;
       wait_commits_idle();
       core_cycles(i);
       commit_edges.delete();
-      params = reg_params;
-      params.qp = 6'(20 + i);
       fork
-        core_reset_pulse(16 + 3 * i, 1'b1, 1'b1);
+        core_reset_pulse(12 + i % 2, 1'b1, 1'b1);
         begin
           @(negedge core_clk);
-          reg_write(ADDR_SLICE_QP, {26'd0, params.qp});
+          reg_write(ADDR_SLICE_QP, {26'd0, 6'(20 + i)});
         end
       join
       wait_commits_idle();
@@ -1982,14 +1979,15 @@ module katabatic_tb;
                      latest));
     end
 
-    // register resets that overlap the release of a short core reset: the slice start accepted
-    // when cm_ready reopens uses the register file's reset values
-    for (int i = 0; i < 6; i++) begin
-      write_slice(make_params(38, 12, 9, 33, 2, 21, 6));
-      wait_copy();
+    // register resets that overlap the release of a 6-cycle core reset: the register reset begins
+    // in each of the six reg_clk cycles of a handshake round, and the core's release is swept in
+    // half-nanosecond steps across the register reset's entry. The slice start accepted when
+    // cm_ready reopens uses the copy from a round launched after the core's release.
+    for (int i = 0; i < 36; i++) begin
       auto_commit = 1'b0;
       wait_commits_idle();
-      core_cycles(i);
+      reg_write(ADDR_SLICE_QP, {26'd0, 6'(40 + i % 20)});
+      reg_cycles(10 + i % 6);
       commit_edges.delete();
       fork
         begin
@@ -1998,15 +1996,15 @@ module katabatic_tb;
           reg_rst_n = 1'b1;
         end
         begin
-          #(2.4 * i);
-          core_reset_pulse(4 + i % 5, 1'b1, 1'b1);
+          #(4.5 + 0.5 * (i / 6));
+          core_reset_pulse(6, 1'b1, 1'b1);
         end
       join
       wait_commits_idle();
       if (commit_edges.size() != 1 || !cm_open || commit_edges[0] != cm_reopen_edge)
         fail("the slice start held through the overlapping resets was not accepted in the first cycle cm_ready rose");
       start_commits(core_edge + 8);
-      core_cycles(60);
+      core_cycles(20);
     end
     core_cycles(60);
     check_counts_exact();
@@ -2692,7 +2690,7 @@ module katabatic_tb;
     realtime limit;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    limit = test_name == "stale" ? 30000.0 : 12000.0;
+    limit = test_name == "stale" || test_name == "core_reset" ? 30000.0 : 12000.0;
     fork
       begin
         #(limit);
