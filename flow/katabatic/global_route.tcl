@@ -2,9 +2,12 @@
 
 # The platform keeps 25% of every layer back for pin access among standard cells. Over the
 # tiles only M6 and M7 are open, and they carry long link wires that have no pins beneath
-# them, so those two layers keep 10% back.
+# them, so those two layers keep 5% back. At 10%, top run 29 ended its 30 iterations with one
+# gcell of M6 one track over (capacity 8, usage 9) at u_tile[4]'s east edge, where nine of
+# the tile's point-link wires cross from the channel, and the router asked for less
+# adjustment (GRT-0704); runs 26 to 28 had routed with none over and no router marker.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6-M7 0.05
 
 # The stage fails on any overflow left after the router's iterations, of which the flow's
 # default gives 30. In top run 8 the strip between east 2 and the notch kept 31 overflows, and
