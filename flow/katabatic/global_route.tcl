@@ -2,12 +2,16 @@
 
 # The platform keeps 25% of every layer back for pin access among standard cells. Over the
 # tiles only M6 and M7 are open, and they carry long link wires that have no pins beneath
-# them, so those two layers keep 5% back. At 10%, top run 29 ended its 30 iterations with one
-# gcell of M6 one track over (capacity 8, usage 9) at u_tile[4]'s east edge, where nine of
-# the tile's point-link wires cross from the channel, and the router asked for less
-# adjustment (GRT-0704); runs 26 to 28 had routed with none over and no router marker.
+# them. u_tile[4] (R180) takes its point links on its south edge from ports on the notch's
+# west edge, and those wires cross the tile's east edge on M6, the only horizontal layer open
+# over it, at 8 or 9 tracks a gcell. Top run 29 ended the router's 30 iterations there with
+# one gcell one track over at 10% kept back on M6 (capacity 8, usage 9), and with M6 at 5%
+# reached none only at the 30th, after which the repairs' incremental route failed
+# (GRT-0232), the overflow again in that strip (x 108.9 to 110.0 um, y 337 to 348 um). M6
+# keeps nothing back, and M7, which the strip does not load, keeps 5%.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.05
 
 # The stage fails on any overflow left after the router's iterations, of which the flow's
 # default gives 30. In top run 8 the strip between east 2 and the notch kept 31 overflows, and
