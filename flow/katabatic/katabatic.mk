@@ -107,10 +107,17 @@ cts-top: place-top
 
 # Global route; the stage fails on any overflow left. The layer table is the router's own.
 # After the flow's own repairs, slew and capacitance are repaired once more (post_grt_repair.tcl).
+# The global route's timing repair holds hold to 0 ps, not to the clock stage's 15 ps margin: the
+# routed ECO repairs hold on the extracted database at both corners (eco.tcl). In top run 29 the
+# repair at 15 ps found 1,010 endpoints inside the margin, had none below 0 ps after its 60th
+# iteration, and took 50 s an iteration by its 200th, with the worst at +1.3 ps throughout.
+KATABATIC_GRT_HOLD_MARGIN := 0
+
 global-route-top: cts-top
 	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/global_route $(KATABATIC_STAMPS)/cts $(KATABATIC_FLOW)/global_route.tcl $(KATABATIC_FLOW)/off_tiles.tcl \
-	    $(KATABATIC_FLOW)/post_grt_repair.tcl -- \
-	    $(KATABATIC_ORFS) POST_GLOBAL_ROUTE_TCL=$(KATABATIC_FLOW)/post_grt_repair.tcl do-5_1_grt
+	    $(KATABATIC_FLOW)/post_grt_repair.tcl $(KATABATIC_FLOW)/katabatic.mk -- \
+	    $(KATABATIC_ORFS) POST_GLOBAL_ROUTE_TCL=$(KATABATIC_FLOW)/post_grt_repair.tcl \
+	    HOLD_SLACK_MARGIN=$(KATABATIC_GRT_HOLD_MARGIN) do-5_1_grt
 	@$(MAKE) --no-print-directory congestion-top
 	@grep -E '"globalroute__(timing__(setup|hold)__(ws|tns)|route__wirelength|design__instance__(count|utilization))"' \
 	    $(KATABATIC_LOGS)/5_1_grt.json
