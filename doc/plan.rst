@@ -427,8 +427,8 @@ A reset of one domain leaves the other running:
 
 - A core reset alone clears the tiles' queues and cost sets, the context states and shift
   indices, the counters and the core copy of the slice parameters. The register file is kept, and
-  a handshake round launched after the release reloads the copy from it before ``cm_ready`` rises. Transfers are stale until the
-  first commit after the reset has reached the tiles.
+  a handshake round launched after the release reloads the copy from it before ``cm_ready``
+  rises. Transfers are stale until the first commit after the reset has reached the tiles.
 - A register reset alone returns the registers and the write count to their reset values. The
   counters and the core copy are kept, and the handshake then copies the reset values into the
   core copy.
