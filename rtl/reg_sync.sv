@@ -176,7 +176,19 @@ module reg_sync (
   end
 
   // Simulation checks; synthesis removes the assertions and the registers that only they read.
-  //
+  // Each check is armed once its domain's reset has acted, since the state before that is
+  // arbitrary (a simulation may start every register at a random value).
+  logic reg_checks_armed = 1'b0;
+  logic core_checks_armed = 1'b0;
+
+  always @(posedge reg_clock) begin
+    if (!reg_reset_n) reg_checks_armed <= 1'b1;
+  end
+
+  always @(posedge core_clock) begin
+    if (!core_reset_n) core_checks_armed <= 1'b1;
+  end
+
   // The register side acts on the acknowledge that its synchronizer's first stage sampled two
   // edges earlier. The snapshot that it takes must not have changed since that edge.
   logic [31:0] snapshot_seen_q;
@@ -188,7 +200,7 @@ module reg_sync (
   end
 
   always_ff @(posedge reg_clock) begin
-    if (snapshot_take) begin
+    if (snapshot_take && reg_checks_armed) begin
       assert ({snapshot_overflow, snapshot_stale} == snapshot_seen_qq && snapshot_seen_q == snapshot_seen_qq);
     end
   end
@@ -201,7 +213,7 @@ module reg_sync (
   end
 
   always_ff @(posedge core_clock) begin
-    if (capture) begin
+    if (capture && core_checks_armed) begin
       assert (!request_sync_q);
     end
   end
