@@ -10,8 +10,8 @@ the architecture gets the same review.
 
 Runs named "bench run" are runs of the top-level testbench (``+test=NAME``). All of them
 (workload, traffic, slice, core_reset, reg_reset, stale, overflow, extremes, registers and cases)
-pass on the RTL under sign-off's bench check, and its mutant check kills 29 of 30 and 20 of 20
-mutants (function run 1). Tile runs and function runs are recorded in ``runs/``. Entries marked
+pass on the RTL under sign-off's bench check, and its mutant check kills 30 of 30 and 20 of 20
+mutants (``8381a4d``, ``runs/top_29_reset.rst``). Tile runs and function runs are recorded in ``runs/``. Entries marked
 "planned" name a flow run that has not been made yet.
 
 First review

@@ -326,15 +326,15 @@ updates states and shift indices of 0.
 Register port
 -------------
 
-The register port runs on ``reg_clk``. A request is sampled when ``rp_req`` is high and
-``rp_ack`` is low. ``rp_ack`` is then high for exactly one cycle, in the next ``reg_clk`` cycle,
-with ``rp_rdata``. A write takes effect at the edge on which the request is sampled. The requester
-holds ``rp_we``, ``rp_addr`` and ``rp_wdata`` until it sees ``rp_ack``. They are read only at
-the edge at which the request is sampled, so they may change in the ``rp_ack`` cycle. It may hold ``rp_req``
-high to issue the next request, which is then sampled in the cycle after the acknowledge. Reads
-and writes of unlisted addresses are acknowledged, writes to them and to read-only registers are
-ignored, and reads return 0. On a write, ``rp_rdata`` returns the register's value from before the write.
-``rp_rdata`` is 0 while ``rp_ack`` is low.
+The register port runs on ``reg_clk``. A request is sampled when ``rp_req`` is high and ``rp_ack``
+is low. ``rp_ack`` is then high for exactly one cycle, in the next ``reg_clk`` cycle, with
+``rp_rdata``. A write takes effect at the edge on which the request is sampled. The requester holds
+``rp_we``, ``rp_addr`` and ``rp_wdata`` until it sees ``rp_ack``. They are read only at the edge at
+which the request is sampled, so they may change in the ``rp_ack`` cycle. It may hold ``rp_req``
+high to issue the next request, which is then sampled in the cycle after the acknowledge. Reads and
+writes of unlisted addresses are acknowledged, writes to them and to read-only registers are
+ignored, and reads return 0. On a write, ``rp_rdata`` returns the register's value from before the
+write. ``rp_rdata`` is 0 while ``rp_ack`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -387,31 +387,32 @@ the initialization clips QP to 0..63 as VVC does.
 Slice parameters and the core copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers ``SLICE_QP`` to ``CTX_FLAG`` live in the register domain. The core domain holds a
-copy of them, refreshed by a request/acknowledge handshake that repeats continuously: the register
-side offers a snapshot of all four registers and its write count, the core side takes it, and the
-core side answers with a snapshot of its counters, which ``COUNTS`` and ``STATUS`` return. Every
-write to ``SLICE_QP`` to ``CTX_FLAG`` increments the parameter write count (bits 7:0 of
-``STATUS``, wrapping at 256). A write has reached the core copy once ``STATUS`` bit 16 is 1 and
-bits 15:8 equal the write count read back after it, and software polls for that before sending the
-slice-start commit. ``STATUS`` bit 16 is 1 once a handshake round has completed since the last
-register reset, within 24 ``reg_clk`` cycles after the later of the two domains' release edge 2. A
-core reset does not clear ``STATUS``, because the core's readiness after a core reset is shown by
-``cm_ready``, and a write that bits 15:8 have shown is in the copy reloaded after a core reset. The copy is used only when a slice-start commit is accepted, so a write that arrives
-while a slice is committing changes nothing until the next slice starts. Two registers written in
-either order give the same copy once both have arrived.
+The registers ``SLICE_QP`` to ``CTX_FLAG`` live in the register domain. The core domain holds a copy
+of them, refreshed by a request/acknowledge handshake that repeats continuously: the register side
+offers a snapshot of all four registers and its write count, the core side takes it, and the core
+side answers with a snapshot of its counters, which ``COUNTS`` and ``STATUS`` return. Every write to
+``SLICE_QP`` to ``CTX_FLAG`` increments the parameter write count (bits 7:0 of ``STATUS``, wrapping
+at 256). A write has reached the core copy once ``STATUS`` bit 16 is 1 and bits 15:8 equal the write
+count read back after it, and software polls for that before sending the slice-start commit.
+``STATUS`` bit 16 is 1 once a handshake round has completed since the last register reset, within 24
+``reg_clk`` cycles after the later of the two domains' release edge 2. A core reset does not clear
+``STATUS``, because the core's readiness after a core reset is shown by ``cm_ready``, and a write
+that bits 15:8 have shown is in the copy reloaded after a core reset. The copy is used only when a
+slice-start commit is accepted, so a write that arrives while a slice is committing changes nothing
+until the next slice starts. Two registers written in either order give the same copy once both have
+arrived.
 
 Counters
 ~~~~~~~~
 
 The stale counter counts every transfer on any tile's rate link with ``rt_stale`` set, up to 8 in a
-cycle, and the overflow counter counts commits with a count above its limit. Both saturate at
-65,535 and are cleared only by a core reset. ``COUNTS`` returns a snapshot taken by the core within
-the last handshake round, so a read while the counters run returns the counters as they stood at
-most 24 ``reg_clk`` cycles before the edge at which the read is sampled. Counts read in two successive reads never decrease, unless a core or
-register reset came between them. After a core reset ends, a read can still return the snapshot
-taken before the reset until the next round completes, within 24 ``reg_clk`` cycles after the
-later of the two domains' release edge 2.
+cycle, and the overflow counter counts commits with a count above its limit. Both saturate at 65,535
+and are cleared only by a core reset. ``COUNTS`` returns a snapshot taken by the core within the
+last handshake round, so a read while the counters run returns the counters as they stood at most 24
+``reg_clk`` cycles before the edge at which the read is sampled. Counts read in two successive reads
+never decrease, unless a core or register reset came between them. After a core reset ends, a read
+can still return the snapshot taken before the reset until the next round completes, within 24
+``reg_clk`` cycles after the later of the two domains' release edge 2.
 
 Resets
 ------
@@ -442,11 +443,11 @@ by one cycle because the pin is asynchronous.
 A transfer accepted before its port closes is dropped without a result. While the logic behind a
 port is in reset the port accepts nothing and ``rt_valid`` and ``rp_ack`` stay low.
 
-A core reset alone clears the tiles' queues and cost sets, the context states and shift indices,
-the counters and the core copy of the slice parameters, and keeps the register file. After it the
-core copy is reloaded from the register file by a handshake round launched after the release,
-before ``cm_ready`` rises, so software need not write the registers again. Every transfer is stale until the cost set of the
-first commit after the reset has arrived.
+A core reset alone clears the tiles' queues and cost sets, the context states and shift indices, the
+counters and the core copy of the slice parameters, and keeps the register file. After it the core
+copy is reloaded from the register file by a handshake round launched after the release, before
+``cm_ready`` rises, so software need not write the registers again. Every transfer is stale until
+the cost set of the first commit after the reset has arrived.
 
 A register reset alone returns the registers to their reset values and the write count to 0, and
 keeps the core copy and the counters. The handshake then copies the reset values into the core and

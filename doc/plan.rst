@@ -1126,9 +1126,8 @@ logic behind its port is in reset.
 
 Sign-off runs them on the RTL and on the synthesized and final netlists, and draws mutants and
 measures coverage with them. On the RTL every run passes, the workload measures 64 points a cycle
-and a commit latency of 8, and the mutant check kills 29 of 30 and 20 of 20 mutants (function
-run 1). Function run 1 was made before the slice-start commit got its own slot (review item R15),
-and the bench has not been run on the changed context unit yet, ``slice_boundary`` included.
+and a commit latency of 8, and the mutant check kills 30 of 30 and 20 of 20 mutants at the top and
+at the tile (``runs/top_29_reset.rst``).
 Gate-level runs wait for the final netlists.
 
 Our own scripts add a shift simulation through every chain of the final netlist, a short
