@@ -333,6 +333,28 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0 router markers
      - 92,377 bounding box
      - ``top_27_views22.rst`` (What follows)
+   * - top 29
+     - katabatic, tile 8 rebuilt; RTL with the core reset's handshake mended (``bd91fad``); run 28's
+       flow, global route with nothing of M6 kept back (``01de439``) and hold repaired to 0 ps
+       there (``17c9f82``)
+     - detailed route, stopped in its 46th iteration; the ECO and sign-off not run
+     - -40.8 (u_tile[4]/rst_n, global route estimate)
+     - -100.1
+     - +0.0 (estimate)
+     - 0 (3 gcells of M6 over at 10% and 5% kept back)
+     - 3 M6 shorts at u_tile[4]'s south-east corner (router, iterations 27 to 46)
+     - 92,377 bounding box
+     - ``top_29_reset.rst``
+   * - tile 8, again
+     - rate_tile at its outline, rebuilt from an empty build folder; the hub RTL of ``27005da``
+     - sign-off (SIGNOFF OPEN, open: sdc ``tool:`` row)
+     - +1.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - -
+     - 0
+     - 5,883.3 die
+     - ``top_29_reset.rst``
    * - top 23, second trial
      - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
      - detailed route (own extraction, before any ECO)
