@@ -110,9 +110,14 @@ Four attempts, each from the clock tree's database:
    (17c9f82)          -100.1 ps, hold +0.0 ps (estimate); 584,637 um; 9 minutes
 
 Every overflow of the first two lay in one strip of M6 at u_tile[4]'s east edge (x 108.9 to
-110.0 um, y 337 to 348 um). The tile is placed R180, so it takes its point links on its south
-edge, from ports on the notch's west edge; those wires cross the tile's east edge on M6, the only
-horizontal layer open over a tile, which a 0.57 um gcell holds 8 or 9 tracks of.
+110.0 um, y 337 to 348 um). The floorplan puts the five west tiles' link ports on the notch's west
+edge in runs of 621 slots stacked upward from 200.2 um: ``u_tile[3]`` from 319.7 to 349.6 um,
+``u_tile[4]`` from 349.7 to 394.3 um. ``u_tile[3]`` is placed MY with its link pins on its north
+edge (325.9 um) and ``u_tile[4]`` R180 with its link pins on its south edge (336.2 um), so both
+face the 10 um channel between them. The wires of ``u_tile[3]``'s upper ports (``pt_offset[798]``,
+``[805]`` and ``[825]``, at 338.4 to 343.4 um, among the nets over the strip) and of
+``u_tile[4]``'s links cross ``u_tile[4]``'s east edge on M6, the only horizontal layer open over a
+tile, which a 0.57 um gcell holds 8 or 9 tracks of, and turn down into the channel there.
 
 The wires across the planned cuts at the last global route:
 
@@ -131,9 +136,9 @@ Detailed route
 
 From the last global route, at 12 threads: 4,886 markers after the first iteration, 35 after the
 eighth, 3 from the 27th on, all in the strip above: M6 shorts at x 110.3 to 110.7 um, y 336.6 to
-339.0 um, between ``u_tile[4]``'s point-link nets (``pt_offset[798]``, ``pt_offset[805]``,
-``pt_offset[825]`` and the buffered nets beside them), 1 um inside the tile's east edge and just
-above its pin band. By the 46th iteration each took about 5 minutes, and the three did not move.
+339.0 um, between point-link nets of ``u_tile[3]`` (``pt_offset[798]``, ``pt_offset[805]``,
+``pt_offset[825]``) and the buffered nets beside them, 1 um inside ``u_tile[4]``'s east edge and
+just above its pin band. By the 46th iteration each took about 5 minutes, and the three did not move.
 The router was stopped there, unfinished; no routed database was written, and the ECO, the final
 report and the top's sign-off did not run.
 
@@ -141,14 +146,15 @@ A trial from the clock tree's database kept 10% of M6 and M7 back as on run 28 a
 the tile's south-east corner (x 96 to 111.6 um, y 336 to 352 um), to push the links elsewhere:
 the global route's overflow only moved into that corner (459, 274 and 151 gcells over at
 iterations 5, 10 and 15; 104 of the 151 inside it and 122 within 6 um of it), and the trial was
-stopped. At this placement the global router found no other way in for the links of
-``u_tile[4]`` that enter near its south-east corner.
+stopped. At this placement the global router found no other way in for the links that enter beside
+``u_tile[4]``'s south-east corner.
 
 What follows
 ------------
 
-The corner needs fewer wires over the tile's edge: ports for ``u_tile[4]``'s south-east links
-lower on the notch's west edge, so that their wires and buffers take the channel between
-``u_tile[3]`` and ``u_tile[4]`` on M2 to M5, or the link buffers of those nets placed in that
-channel. Either is a change of the floorplan and placement, judged by the cut count and the
-global route before the next detailed route.
+The corner needs fewer wires turning over ``u_tile[4]``'s edge. The runs of ports fill every slot
+of the notch's west edge, and 1,046 link pins of ``u_tile[3]`` and ``u_tile[4]`` face one channel,
+so the choice is where their ports lie: spread further from the channel, so that their wires turn
+over a longer stretch of the tiles' edges, or the channel's own M4 slots given to them first. That
+is a change of the floorplan, judged by the cut count and the global route before the next
+detailed route.
