@@ -149,12 +149,34 @@ iterations 5, 10 and 15; 104 of the 151 inside it and 122 within 6 um of it), an
 stopped. At this placement the global router found no other way in for the links that enter beside
 ``u_tile[4]``'s south-east corner.
 
+Trial run 30: the west tiles' ports in nested order
+----------------------------------------------------
+
+``pins.tcl`` gave each west tile's run of ports to its pins in ascending x from the bottom of the
+run, so the highest ports took the pins nearest the notch, and their wires came down near the
+tile's east edge and crossed the lower ones' above the pin band. The trial reverses the order (the
+lowest port takes the pin nearest the notch) and keeps 10% of M6 and M7 back, as on run 28. A clone
+at ``2cd50b0`` with the two changes (committed at the next commit) and run 29's tile build copied
+in: ``make global-route-top NUM_CORES=8 KATABATIC_THREADS=12``.
+
+.. code-block:: text
+
+   ports        the same runs of 621 slots (u_tile[3] 319.7 to 349.6 um, u_tile[4] 349.7 to
+                394.3 um)
+   placement    setup -244.9 ps (run 29: -231.3 ps)
+   clock stage  setup -118.3 ps, TNS -1,350.3 ps, hold +13.1 ps (run 29: -129.0, -1,583.9, +14.7)
+   global route no overflow after 15 to 20 iterations at 10% (230, 47 and 1 gcells over at
+                iterations 5, 10 and 15; at the 10th, 3 near u_tile[4]'s south-east corner and
+                44 at the notch's south-west corner, where the 15th's one lies)
+
+The repairs after the global route and their incremental route had not finished at 16:47, 35
+minutes after the stage began, and the trial's detailed route has not run. Whether the corner
+routes in detail is not known.
+
 What follows
 ------------
 
-The corner needs fewer wires turning over ``u_tile[4]``'s edge. The runs of ports fill every slot
-of the notch's west edge, and 1,046 link pins of ``u_tile[3]`` and ``u_tile[4]`` face one channel,
-so the choice is where their ports lie: spread further from the channel, so that their wires turn
-over a longer stretch of the tiles' edges, or the channel's own M4 slots given to them first. That
-is a change of the floorplan, judged by the cut count and the global route before the next
-detailed route.
+The nested order is in the flow from the next commit, with 10% of M6 and M7 kept back. The next
+top run starts from the floorplan with it, and its detailed route decides the corner. If the
+corner still fails there, the ports of ``u_tile[3]`` and ``u_tile[4]``, whose 1,046 link pins face
+one channel, need spreading further from it.

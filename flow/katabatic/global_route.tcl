@@ -2,19 +2,13 @@
 
 # The platform keeps 25% of every layer back for pin access among standard cells. Over the
 # tiles only M6 and M7 are open, and they carry long link wires that have no pins beneath
-# them. u_tile[3] (MY) and u_tile[4] (R180) have their link pins on the channel between them,
-# and the wires from their ports on the notch's west edge beside u_tile[4] cross that tile's
-# east edge on M6, the only horizontal layer open over it, at 8 or 9 tracks a gcell, and turn
-# down into the channel there. Top run 29 ended the router's 30 iterations there with
-# one gcell one track over at 10% kept back on M6 (capacity 8, usage 9), and with M6 at 5%
-# reached none only at the 30th, after which the repairs' incremental route failed
-# (GRT-0232), the overflow again in that strip (x 108.9 to 110.0 um, y 337 to 348 um). M6
-# keeps nothing back, and M7, which the strip does not load, keeps 5%. The detailed route then
-# kept 3 M6 shorts in that strip (run 29, stopped in its 46th iteration): the setting routes the
-# strip globally but not in detail, and the strip needs fewer wires (README, Known weaknesses).
+# them, so those two layers keep 10% back. Top run 29 ended the router's iterations with one
+# gcell of M6 one track over at u_tile[4]'s south-east corner with 10%, routed globally only with
+# nothing kept back on M6, and its detailed route then kept 3 M6 shorts in that corner. The order
+# of the west tiles' ports put their wires' turns there (pins.tcl); with the order mended, trial
+# run 30 routed globally at 10% with no overflow (runs/top_29_reset.rst).
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # The stage fails on any overflow left after the router's iterations, of which the flow's
 # default gives 30. In top run 8 the strip between east 2 and the notch kept 31 overflows, and

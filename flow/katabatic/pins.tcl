@@ -84,8 +84,17 @@ foreach inst $::floorplan::tiles {
     set centre_x [expr {$sum_x / [llength $ports]}]
     set centre_y [expr {$sum_y / [llength $ports]}]
     set slot [dict get $::floorplan::tile_slot [::floorplan::tile_index $inst]]
+    # A west tile's ports run up the notch's west edge from its pin edge or above it, so the
+    # lowest port takes the pin nearest the notch and each higher port one farther west: every
+    # wire then turns down at its own pin, nested inside the ones above it. In the opposite
+    # order (top run 29 and before) the highest ports took the pins nearest the notch, so their
+    # wires came down near the tile's east edge and crossed the lower ones' on M6 above the pin
+    # band: run 29's global route overflowed there, at u_tile[4]'s south-east corner, and its
+    # detailed route kept 3 M6 shorts there. Trial run 30 in this order routed globally with no overflow
+    # after 15 to 20 iterations at 10% of M6 and M7 kept back (230, 47 and 1 gcells over at
+    # iterations 5, 10 and 15, none of them in that corner from the 15th).
     if {[string match west* $slot]} {
-        lappend west_tiles [list $inst [lsort -real -index 1 $ports] $centre_y]
+        lappend west_tiles [list $inst [lsort -real -decreasing -index 1 $ports] $centre_y]
     } else {
         lappend east_tiles [list $inst [lsort -real -index 1 $ports] $centre_x]
     }
