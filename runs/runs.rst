@@ -345,6 +345,17 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 3 M6 shorts at u_tile[4]'s south-east corner (router, iterations 27 to 46)
      - 92,377 bounding box
      - ``top_29_reset.rst``
+   * - top 30, trial
+     - katabatic, tile 8; run 29 with each west tile's ports in nested order and 10% of M6 and M7
+       kept back (``f351896``)
+     - global route (its repairs unfinished)
+     - -118.3 (clock stage)
+     - -1,350
+     - +13.1 (clock stage)
+     - 0 after 15 to 20 iterations
+     - -
+     - 92,377 bounding box
+     - ``top_29_reset.rst``
    * - tile 8, again
      - rate_tile at its outline, rebuilt from an empty build folder; the hub RTL of ``27005da``
      - sign-off (SIGNOFF OPEN, open: sdc ``tool:`` row)
