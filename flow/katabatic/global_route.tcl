@@ -2,13 +2,18 @@
 
 # The platform keeps 25% of every layer back for pin access among standard cells. Over the
 # tiles only M6 and M7 are open, and they carry long link wires that have no pins beneath
-# them, so those two layers keep 10% back. Top run 29 ended the router's iterations with one
-# gcell of M6 one track over at u_tile[4]'s south-east corner with 10%, routed globally only with
-# nothing kept back on M6, and its detailed route then kept 3 M6 shorts in that corner. The order
-# of the west tiles' ports put their wires' turns there (pins.tcl); with the order mended, trial
-# run 30 routed globally at 10% with no overflow (runs/top_29_reset.rst).
+# them. Top run 29 ended the router's iterations with one gcell of M6 one track over at
+# u_tile[4]'s south-east corner with 10% kept back, and routed globally only with nothing kept
+# back on M6 (M7 5%); its detailed route then kept 3 M6 shorts in that corner, where the order
+# of the west tiles' ports crossed their wires (mended in pins.tcl). Trial run 30, in the
+# nested order with 10% on M6 and M7, reached no overflow after 15 to 20 iterations, but the
+# incremental route inside the slew repair that follows (post_grt_repair.tcl) then stayed in
+# the router's maze search for over 20 minutes on one repair, twice, with the layers at
+# capacity (runs/top_29_reset.rst). M6 keeps nothing back and M7 5%, the setting at which
+# run 29's repairs and their incremental routes finished in 9 minutes.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.05
 
 # The stage fails on any overflow left after the router's iterations, of which the flow's
 # default gives 30. In top run 8 the strip between east 2 and the notch kept 31 overflows, and
