@@ -169,14 +169,25 @@ in: ``make global-route-top NUM_CORES=8 KATABATIC_THREADS=12``.
                 iterations 5, 10 and 15; at the 10th, 3 near u_tile[4]'s south-east corner and
                 44 at the notch's south-west corner, where the 15th's one lies)
 
-The repairs after the global route and their incremental route had not finished at 16:47, 35
-minutes after the stage began, and the trial's detailed route has not run. Whether the corner
-routes in detail is not known.
+The repairs after the global route had not finished at 16:47, 35 minutes after the stage began,
+and the trial's detailed route has not run. Whether the corner routes in detail is not known.
+
+The stage was run again in the same clone from the same clock-tree database, with the database
+and the guides written ahead of the slew repair (``post_grt_repair.tcl``). It repeated the first
+start: the global route took 321 s, the flow's repair_design 31 s (72 buffers on 66 nets), its
+timing repair 75 s (setup -26.6 ps on ``u_tile[4]/rst_n``, TNS -70.1 ps), and the slew repair then
+passed its 14,000th net of 16,898 within 3 minutes and made no progress in the 10 minutes after.
+``perf`` on the process put its time in the global router (``grt::FastRouteCore::mazeRouteMSMD``
+under ``grt::GlobalRouter::findRouting``, 21% of the samples, with the usage look-ups beside it):
+the incremental route of a repaired net in maze search with the layers at capacity. The run was
+stopped there. Run 29's setting (M6 0%, M7 5%) is back in the flow (``4ab20a5``), with the nested
+order kept.
 
 What follows
 ------------
 
-The nested order is in the flow from the next commit, with 10% of M6 and M7 kept back. The next
-top run starts from the floorplan with it, and its detailed route decides the corner. If the
-corner still fails there, the ports of ``u_tile[3]`` and ``u_tile[4]``, whose 1,046 link pins face
-one channel, need spreading further from it.
+The nested order is in the flow from ``f351896``, and from ``4ab20a5`` with nothing kept back on
+M6 and 5% on M7 (above). Top run 31 starts from the floorplan with both
+(``runs/top_31_reset.rst``), and its detailed route decides the corner. If the corner still fails
+there, the ports of ``u_tile[3]`` and ``u_tile[4]``, whose 1,046 link pins face one channel, need
+spreading further from it.
