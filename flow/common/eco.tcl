@@ -311,6 +311,11 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
     return $name
   }
 
+  # Far clock sinks first, so that the timing read for the edits below sees their buffers.
+  source [file join [file dirname [info script]] eco_clock_sinks.tcl]
+  eco_clock_sink_buffers
+  eco_mark "clock sink buffers"
+
   # Output buffers by load (fF): up to 20 a BUFx4f, up to 35 a BUFx6f, above that a BUFx12f.
   proc output_buffer {load} {
     if {$load <= 20.0} {
