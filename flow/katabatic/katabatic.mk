@@ -152,8 +152,7 @@ route-top: global-route-top
 # round reads its database's own extraction.
 # KATABATIC_ECO_EDITS names an edit file, such as eco_notch.tcl (the notch's track band on a
 # database routed without it), which one round applies; empty, as in the flow, each round repairs
-# timing: a clock buffer halfway to each clock pin far from its driver (flow/common/eco_clock_sinks.tcl),
-# port buffers sized by load, a buffer on each pin over its capacitance or slew limit,
+# timing: port buffers sized by load, a buffer on each pin over its capacitance or slew limit,
 # then hold buffers at the endpoints' pins. The later rounds take what the earlier left or made:
 # on top run 21 the first left 11 pins over their capacitance limit, 6 over their slew limit and
 # 2 hold endpoints within the 8 ps margin, and after the second 19 tile outputs read up to 1 fF
@@ -169,7 +168,7 @@ KATABATIC_ECO_ROUND = $(KATABATIC_ORFS) KATABATIC_VIEWS=$(KATABATIC_ECO_VIEWS) r
     ECO_EDITS=$(KATABATIC_ECO_EDITS)
 
 eco-top: route-top
-	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/eco_clock_sinks.tcl $(CURDIR)/flow/common/connections.tcl \
+	$(KATABATIC_STAGE) $(KATABATIC_STAMPS)/eco $(KATABATIC_STAMPS)/route $(KATABATIC_STAMPS)/views $(KATABATIC_FLOW)/eco.tcl $(CURDIR)/flow/common/eco.tcl $(CURDIR)/flow/common/connections.tcl \
 	    $(KATABATIC_FLOW)/eco_rounds.sh $(KATABATIC_ECO_EDITS) $(KATABATIC_FLOW)/notch_band.tcl $(CURDIR)/constraints/katabatic_func.sdc -- \
 	    $(KATABATIC_FLOW)/eco_rounds.sh $(KATABATIC_RESULTS) $(KATABATIC_LOGS) $(KATABATIC_ECO_FIRST) $(KATABATIC_ECO_ROUNDS) "$(KATABATIC_ECO_EDITS)" -- \
 	    $(KATABATIC_ECO_ROUND)
