@@ -348,7 +348,7 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
    * - top 30, trial
      - katabatic, tile 8; run 29 with each west tile's ports in nested order and 10% of M6 and M7
        kept back (``f351896``)
-     - global route (its repairs unfinished)
+     - global route; its slew repair held over 20 minutes in the router's maze search, twice
      - -118.3 (clock stage)
      - -1,350
      - +13.1 (clock stage)
@@ -366,6 +366,18 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0
      - 5,883.3 die
      - ``top_29_reset.rst``
+   * - top 31
+     - katabatic, tile 8; RTL of ``27005da``; nested port order (``f351896``), M6 0% and M7 5% at
+       global route (``4ab20a5``), ECO rounds 1 to 5 and round 6 with the clock-sink rule
+       (``17d827f``)
+     - @STAGE@
+     - @WNS@
+     - 0
+     - @HOLD@
+     - 0 after 11 iterations
+     - 0 router markers@DRC@
+     - 92,377 bounding box
+     - ``top_31_reset.rst``
    * - top 23, second trial
      - katabatic, run 17's placement, the tiles aimed 23.5 ps ahead of the hub at the clock stage
      - detailed route (own extraction, before any ECO)
