@@ -344,23 +344,14 @@ Known limitations
 -----------------
 
 - Neither level is signed off. The tile passes every sign-off check but the sdc check's driving
-  cell rule, which the tile's stated input transitions replace (``signoff/pending``). The top of
-  top run 25, the release run of 1.0 routed at the outline of freeze, passes every check of its
-  own sign-off and is open only on the tile's report: setup +0.3 ps at SS and hold +4.4 ps at FF
-  in both modes, and no pin over its slew or capacitance limit. Flat timing of the top with its
-  tiles fails: func setup -17.6 ps at SS on ``rt_ready[6]`` into ``u_tile[6]``'s rate-queue clock
-  gates, and hold -6.0 ps (func) and -8.2 ps (shift) at FF on link inputs of ``u_tile[7]`` and
-  ``u_tile[4]``. The tile's views read an input's path into the tile up to 22.8 ps shorter at SS
-  than the tile's cells do (``make port-agreement``), and the ECO repairs on the views' reading,
-  so an integrator who times the block through the views needs that margin at the tile inputs.
-  Top run 26, after the release, found the causes in how the tile's views were written and met
-  (``runs/top_26_views.rst``): with the fixes its flat timing passes hold and misses setup by
-  6.2 ps on ``rt_ready[6]``, and its views and hand-off have not been released. Top run 27, on
-  views written at the drive buffers' 22 ps clock transition (``runs/top_27_views22.rst``),
-  misses flat setup by 0.1 ps on ``pt_valid[0]``; there the port budgets' reference of the
-  hierarchical reading lies 21 ps before the hub's mean clock arrival at SS, since the hub's
-  gated and ungated registers fall in two groups, so an integrator who times the block through
-  its views at that reference reads the inputs that much better than flat timing does.
+  cell rule, which the tile's stated input transitions replace (``signoff/pending``). The views
+  and figures of this document are those of release 1.0 (top run 25), on the RTL before the core
+  reset's handshake was mended (R13); its flat timing failed setup by 17.6 ps at SS on
+  ``rt_ready[6]`` and hold by up to 8.2 ps at FF, and the views read tile inputs up to 22.8 ps
+  shorter at SS than the tile's cells do (``make port-agreement``). The layout of the mended RTL,
+  top run 31 (``runs/top_31_reset.rst``), is not released and has no hand-off views; its
+  sign-off, flat timing and port agreement figures are in the README. An integrator who times
+  the block through the views needs the port agreement's margin at the tile inputs.
   Every open item stands in ``signoff/pending`` or the README with its figure.
 - The tile's timing views come from OpenSTA's ``write_timing_model``, which sets the SDC's
   derates and port loads aside while it writes. Their delay arcs therefore hold no derate, and the

@@ -368,14 +368,15 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - ``top_29_reset.rst``
    * - top 31
      - katabatic, tile 8; RTL of ``27005da``; nested port order (``f351896``), M6 0% and M7 5% at
-       global route (``4ab20a5``), ECO rounds 1 to 5 and round 6 with the clock-sink rule
-       (``17d827f``)
-     - @STAGE@
-     - @WNS@
+       global route (``4ab20a5``), ECO rounds 1 to 5, round 6 with the clock-sink rule
+       (``17d827f``), round 7 with ``eco_rt_ready4.tcl`` (``a9d11e6``)
+     - sign-off (SIGNOFF OPEN, open: levels); flat timing passes (+15.6 setup at SS); port
+       agreement fails by up to 20.8 ps, the two references 10.6 to 16.3 ps apart in func
+     - +27.7 (sign-off)
      - 0
-     - @HOLD@
+     - +6.5 (FF, sign-off)
      - 0 after 11 iterations
-     - 0 router markers@DRC@
+     - 0 router markers; DRC and LVS pass
      - 92,377 bounding box
      - ``top_31_reset.rst``
    * - top 23, second trial

@@ -120,3 +120,87 @@ Final report
 On round 6's database with fill (the final report's own extraction): setup +10.78 ps, TNS 0,
 hold +1.02 ps; 22,014 instances, 49,005.3 um2, 53.8% utilization. Round 5's read +10.76 ps and
 +1.04 ps.
+
+Sign-off and own checks after round 6
+-------------------------------------
+
+``signoff run signoff/katabatic.toml --record -j 12`` with the lanes of ``make signoff-steps``
+beside it (the tile's sign-off had run before): SIGNOFF OPEN, 28 checks passed, open only on
+levels. Setup +10.9 ps at SS, hold +6.5 ps at FF, clock pin slew 22.5 ps at TT (0 of 547 pins
+over 60 ps), port registers within 15.8 ps of the mean at SS (limit 44.4 ps), IR 1.33% on VDD
+and 1.23% on VSS, 93.54 mW, 546,710 um of wire, DRC on 192 of the die's 960 windows and LVS by
+trace pass; the top's sign-off took 16 minutes, 14 of them in DRC.
+
+.. code-block:: text
+
+   check-reset-x           pass
+   check-scan-shift-top    pass, 35 chains, no error
+   check-scan-shift-tile   pass
+   check-targets           pass: channels 10.26 um widest, SLVT 12.2% (tile), 11.8% (top's own
+                           cells), 12.2% (flat), utilization 57.7%
+   instance-ir             pass: worst VSS at u_tile[4] (west 5), 1.341%
+   flat-timing             fails: func setup -3.0 ps at SS, TNS -5.1 ps, from rt_ready[4] into
+                           three of u_tile[4]'s rate-queue clock gates (-3.0, -1.2, -0.9 ps);
+                           func hold +7.5 ps at FF; shift passes (setup +158.3 ps at SS, hold
+                           +7.5 ps at FF)
+   port-agreement          fails: setup differs by up to 14.9 ps (func, SS), 20.8 ps (func, FF),
+                           7.7 ps (shift, SS) and 19.4 ps (shift, FF), bound 10 ps; at func SS
+                           4,210 of 4,284 ports differ by more than 10 ps, nearly all by the
+                           same amount
+
+The flat path from ``rt_ready[4]`` runs from the port buffer ``input3047`` (BUFx4f, SLVT)
+through two BUFx16f of the regular threshold voltage, ``wire5273`` (71.4 ps with the long wire
+into it) and ``wire7415`` (39.4 ps), into the tile. The hierarchical reading had +11.3 ps there,
+the top's worst setup endpoint; the ECO's port and wire rules take inputs under 50 ps, but found
+the port buffer and the port net short enough. Hold on that input at FF: +40.3 ps
+(hierarchical), +59.3 ps (flat).
+
+Round 7: rt_ready[4]'s wire buffers
+-----------------------------------
+
+``flow/katabatic/eco_rt_ready4.tcl`` (``a9d11e6``) swaps ``wire5273`` and ``wire7415`` for the
+BUFx16f of the SLVT library, which has the same footprint and pins: ``make final-top
+NUM_CORES=8 KATABATIC_THREADS=12 KATABATIC_ECO_FIRST=7 KATABATIC_ECO_EDITS=...eco_rt_ready4.tcl``.
+Every net kept its wire and the detailed router did not run. On the round's own extraction setup
+went from +10.9 ps to +27.7 ps and hold stayed at +8.0 ps; no pin over its limits. The final
+report: setup +27.59 ps, hold +1.02 ps. The file names run 31's cells and checks them before it
+swaps, so it serves only this database.
+
+Sign-off and own checks after round 7
+-------------------------------------
+
+The same lanes at ``a9d11e6``, on round 7's final database: SIGNOFF OPEN, 28 checks passed, open
+only on levels (the tile's report, OPEN on its sdc ``tool:`` row). Setup +27.7 ps at SS (TNS 0),
+hold +6.5 ps at FF, in both modes; no pin over its slew or capacitance limit; clock pin slew
+22.5 ps at TT, port registers within 15.8 ps of the mean (core clock, SS); IR 1.33% (VDD,
+9.32 mV) and 1.23% (VSS); 93.54 mW on the workload; 546,710 um of wire; DRC (192 of 960 windows)
+and LVS by trace pass; coverage 314 of 314 lines and 110 of 110 branches, mutants 30 of 30 and 20
+of 20. The 22 figures that it records are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   check-reset-x           pass
+   check-scan-shift-top    pass, 35 chains, no error
+   check-scan-shift-tile   pass
+   check-targets           pass (channels, bumps, SLVT share, utilization), as after round 6
+   instance-ir             pass: worst VSS at u_tile[4] (west 5), 1.341%
+   flat-timing             pass: func setup +15.6 ps at SS, hold +7.5 ps at FF; shift setup
+                           +158.3 ps at SS, hold +7.5 ps at FF
+   port-agreement          fails, as after round 6: up to 14.9 ps (func, SS), 20.8 ps (func, FF),
+                           7.7 ps (shift, SS), 19.4 ps (shift, FF); bound 10 ps
+
+Port agreement's references: flat, a tile register (``u_tile[4]/stage2_pred[22]`` at 608.5 ps
+at SS, ``u_tile[3]/stage2_pred[39]`` at 364.2 ps at FF); hierarchical, a hub register
+(``u_reg_sync.snapshot_stale[5]`` at 597.9 ps, ``u_reg_sync.copy_init[13]`` at 347.9 ps). They lie
+10.6 ps apart at SS and 16.3 ps at FF in func, 0.7 and 14.7 ps in shift, which is most of each
+mode's difference. The clock stage's estimate had the tile registers 23.5 ps ahead of the hub's
+mean at SS and 3.0 ps at FF (``KATABATIC_HUB_CALIB_PS`` = 23.5); the calibration needs measuring
+again on this run, and the top building again from its clock stage, to bring port agreement
+within its bound.
+
+What is open
+------------
+
+- Port agreement, above.
+- The tile's sdc ``tool:`` row, and with it the top's levels check.
+- No hand-off views of this run have been written; release 1.0's are of top run 25.
