@@ -173,7 +173,7 @@ SCAN_ODB ?= $(TILE_RESULTS)/3_place.odb
 SCAN_CHAIN_FILE ?= $(dir $(SCAN_ODB))scan_chains.txt
 SCAN_WORK := build/scan_shift
 
-.PHONY: check-reset-x check-scan-shift-tile check-scan-shift-top check-scan-shift-cases check-connections-cases
+.PHONY: check-reset-x check-bench-starts check-scan-shift-tile check-scan-shift-top check-scan-shift-cases check-connections-cases
 
 # The connection check that the top's ECO runs after its edits (flow/common/connections.tcl), on
 # the globally placed tile, which must pass, and on a copy with one cell input taken off its net, which
@@ -202,6 +202,43 @@ check-reset-x:
 	@! grep -m 1 'will not be driven' $(RESET_X_WORK)/compile.log
 	timeout 120 vvp -n $(RESET_X_WORK)/reset_x.vvp | tee $(RESET_X_WORK)/sim.log
 	@tail -n 1 $(RESET_X_WORK)/sim.log | grep -qx 'RESET_X PASS'
+
+# The bench's core-reset run, which begins with the power-up test, from starts that the bench alone
+# cannot give: every register of the design at one, and at random (two seeds). Verilator builds the
+# bench as the sign-off bench does, with behavioural models of the kit cells that the RTL instantiates
+# (tests/bench_starts/cell_models.sv). Each run's last line before the simulator's own report
+# (lines that begin with '- ') must be BENCH PASS.
+BENCH_STARTS_WORK := build/bench_starts
+check-bench-starts:
+	@rm -rf $(BENCH_STARTS_WORK) && mkdir -p $(BENCH_STARTS_WORK)
+	rtl=$$(python3 -c "import json; print(' '.join(json.load(open('designs/katabatic.json'))['files']))") || exit 1; \
+	  bench=$$(python3 -c "import json; print(' '.join(json.load(open('designs/katabatic.json'))['bench']['files']))") || exit 1; \
+	  verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  --Mdir $(BENCH_STARTS_WORK)/obj --prefix Vbench --top-module katabatic_tb -o bench \
+	  tests/bench_starts/cell_models.sv $$rtl $$bench > $(BENCH_STARTS_WORK)/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_STARTS_WORK)/build.log; exit 1; }
+	$(MAKE) -s -C $(BENCH_STARTS_WORK)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(BENCH_STARTS_WORK)/compile.log 2>&1 || { tail -n 40 $(BENCH_STARTS_WORK)/compile.log; exit 1; }
+	@status=0; \
+	for start in ones random1 random2; do \
+	  case $$start in \
+	    ones) args='+verilator+rand+reset+1' ;; \
+	    random1) args='+verilator+rand+reset+2 +verilator+seed+1' ;; \
+	    random2) args='+verilator+rand+reset+2 +verilator+seed+2' ;; \
+	  esac; \
+	  log=$(BENCH_STARTS_WORK)/$$start.log; \
+	  timeout 300 $(BENCH_STARTS_WORK)/obj/bench $$args +test=core_reset +period_ns=0.8888 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	    echo "check-bench-starts: $$start start: BENCH PASS"; \
+	  else \
+	    echo "check-bench-starts: $$start start fails ($$log):"; \
+	    grep -m 5 -i -e 'fail' -e 'error' $$log || tail -n 5 $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 check-scan-shift-tile:
 	@rm -rf $(SCAN_WORK) && mkdir -p $(SCAN_WORK)

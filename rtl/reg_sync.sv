@@ -9,7 +9,10 @@
 //
 // The acknowledge follows the synchronized request through a core reset, so the
 // reset never moves the handshake: rounds go on, the core takes nothing from
-// them, and after the release it loads only a round launched after it. A
+// them, and after the release it loads only a round launched after it. While
+// the core is in reset with no round open on its side (synchronized request and
+// acknowledge both low), the snapshot takes the cleared counters, so the
+// register side never takes a snapshot that has not been loaded. A
 // register reset drops the request and blocks a new launch for at least three
 // reg_clk edges, by which time the core has let the acknowledge of an open round
 // fall (within four core cycles), so the register side never takes that
@@ -161,15 +164,18 @@ module reg_sync (
     end
   end
 
-  // Counter snapshot
+  // Counter snapshot. Besides a capture, it loads while the core is in reset and
+  // its side of the handshake is idle; the register side takes a snapshot only
+  // while the acknowledge is high, and the acknowledge falls only after the
+  // synchronized request has fallen.
   clock_gate u_snapshot_gate (
     .clk        (core_clock),
-    .enable     (capture),
+    .enable     (capture | (~core_reset_n & ~request_sync & ~acknowledge_q)),
     .test_enable(scan_en),
     .gated_clk  (snapshot_clock)
   );
 
-  // Kept through a core reset, because the register side may still be capturing from it.
+  // No reset: a round open at a core reset still returns the snapshot taken before it.
   always_ff @(posedge snapshot_clock) begin
     snapshot_stale <= stale_count;
     snapshot_overflow <= overflow_count;

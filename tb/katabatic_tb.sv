@@ -1303,6 +1303,32 @@ module katabatic_tb;
     wait_commit_ready();
   endtask
 
+  // Power-up with the register domain released first and the core held in reset. The counters
+  // are cleared by the core reset and nothing has been counted, so COUNTS reads 0 in both fields
+  // from the register reset's release, through handshake rounds completed while the core is in
+  // reset, through the core's release, and until a round launched after the release has completed.
+  // The design's registers may start at any value: this read must not show their power-up contents.
+  task automatic bring_up_core_held();
+    logic [31:0] value;
+    realtime released;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_cycles(10);
+    reg_rst_n = 1'b1;
+    for (int i = 0; i < 2 * SNAPSHOT_REG_CYCLES; i += 3) begin
+      reg_read(ADDR_COUNTS, value);
+      if (value != '0) fail($sformatf("COUNTS %h with the core held in reset since power-up, expected 0", value));
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released = $realtime;
+    while ($realtime < released + 2 * SNAPSHOT_REG_CYCLES * 2 * REG_HALF) begin
+      reg_read(ADDR_COUNTS, value);
+      if (value != '0) fail($sformatf("COUNTS %h after the core's first release, expected 0", value));
+    end
+    wait_commit_ready();
+  endtask
+
   // Power-up with the registers programmed while the core is still in reset. The slice start is
   // offered from the core's release on and must be accepted in the first cycle that cm_ready allows,
   // with the programmed parameters in the core copy.
@@ -1866,7 +1892,7 @@ module katabatic_tb;
     int unsigned start;
     int unsigned accepted;
     logic [31:0] value;
-    bring_up();
+    bring_up_core_held();
     set_tags(TAG_NEWEST);
     tag_policy[TILES-2] = TAG_MIXED;
     tag_policy[TILES-1] = TAG_PROBE;
