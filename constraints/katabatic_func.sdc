@@ -97,9 +97,12 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Domain crossings
 # core_clk and reg_clk are asynchronous. Every crossing between them goes through the reg_sync handshake.
 # The launch copy changes only when the register side raises a request, and the core takes it at the rise
-# of its synchronized request, two or more core cycles later. The counter snapshot changes only in the core
-# cycle in which the acknowledge rises, and the register side takes it on its synchronized acknowledge, two
-# or more reg_clk cycles later, before the core can capture again. A core reset does not move the
+# of its synchronized request, two or more core cycles later. The counter snapshot changes only while the
+# acknowledge is low: at a capture, in the core cycle in which the acknowledge rises, and, while the core is
+# in reset, in cycles in which its synchronized request and acknowledge are both low, when it takes the
+# cleared counters. The register side takes it on its synchronized acknowledge, two or more reg_clk cycles
+# after the acknowledge rose, and the acknowledge falls only after the synchronized request has fallen,
+# two or more core cycles after the register side took the snapshot. A core reset does not move the
 # acknowledge, and a register reset, held at least 4 reg_clk cycles, lasts until the core has let the
 # acknowledge of an open round fall. Each direction's data is therefore still for at least two cycles of
 # the receiving clock when it is taken, and is bounded to one core period (skew across the data bus)

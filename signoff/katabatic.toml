@@ -71,7 +71,7 @@ reason = "changes only when the register side raises a request; the core copy's 
 scheme = "qualified"
 from = ["u_reg_sync.snapshot_stale", "u_reg_sync.snapshot_overflow"]
 to = ["u_reg_sync.status_stale", "u_reg_sync.status_overflow"]
-reason = "changes only in the core cycle in which the acknowledge rises, which a core reset does not move; the status registers' clock gate opens on the synchronized acknowledge, two or more reg_clk cycles later, before the core can capture again"
+reason = "changes only while the acknowledge is low: at a capture, in the core cycle in which the acknowledge rises, and while the core is in reset with its synchronized request and acknowledge both low, when it takes the cleared counters; the status registers' clock gate opens on the synchronized acknowledge, two or more reg_clk cycles after it rose, and the acknowledge falls only after the synchronized request has fallen, two or more core cycles after the status registers took the snapshot"
 
 [[crossing]]
 scheme = "static"

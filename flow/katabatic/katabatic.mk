@@ -150,8 +150,8 @@ route-top: global-route-top
 # Timing ECO on the routed database (eco.tcl), in rounds (eco_rounds.sh): the first reads
 # 5_2_route_drt.odb, round N writes 5_2_eco_N.odb, and the last is copied to 5_2_route.odb. Each
 # round reads its database's own extraction.
-# KATABATIC_ECO_EDITS names an edit file, such as eco_notch.tcl (the notch's track band on a
-# database routed without it), which one round applies; empty, as in the flow, each round repairs
+# KATABATIC_ECO_EDITS names an edit file, which one round applies (eco/ holds those of earlier
+# layouts, which the flow does not use); empty, as in the flow, each round repairs
 # timing: port buffers sized by load, a buffer on each pin over its capacitance or slew limit,
 # then hold buffers at the endpoints' pins. The later rounds take what the earlier left or made:
 # on top run 21 the first left 11 pins over their capacitance limit, 6 over their slew limit and

@@ -7,7 +7,8 @@
 # port buffer input3047 (BUFx4f, SLVT) through two BUFx16f of the regular threshold voltage:
 # wire5273 (71.4 ps with the long wire into it) and wire7415 (39.4 ps). Each becomes the BUFx16f
 # of the SLVT library, which has the same footprint and pins, so that every wire stays as routed.
-# Hold on rt_ready[4] at FF is +40.3 ps (hierarchical) and +59.3 ps (flat). Applied as round 7:
+# Hold on rt_ready[4] at FF is +40.3 ps (hierarchical) and +59.3 ps (flat). It names top run 31's
+# cells and runs at commit a9d11e6, where it is flow/katabatic/eco_rt_ready4.tcl, as round 7:
 # make final-top KATABATIC_ECO_EDITS=$(pwd)/flow/katabatic/eco_rt_ready4.tcl KATABATIC_ECO_FIRST=7
 set block [ord::get_db_block]
 set target [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]

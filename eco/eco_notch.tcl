@@ -9,7 +9,9 @@
 # first ECO pass then read 239 markers, and the repair passes over the whole top were stopped
 # after 40 minutes. Those nets' wires would have to be found by their shapes in the band, which
 # the Tcl interface of the database does not iterate. The file serves a database whose floorplan
-# has the band already.
+# has the band already. It ran on top run 9's routed database at commit 603a18c, where it is
+# flow/katabatic/eco_notch.tcl and the ECO stage's default edit file; it sources that commit's
+# flow/katabatic/notch_band.tcl.
 
 source $::env(KATABATIC_FLOW)/notch_band.tcl
 source $::env(KATABATIC_FLOW)/geometry.tcl
