@@ -390,17 +390,18 @@ Slice parameters and the core copy
 The registers ``SLICE_QP`` to ``CTX_FLAG`` live in the register domain. The core domain holds a copy
 of them, refreshed by a request/acknowledge handshake that repeats continuously: the register side
 offers a snapshot of all four registers and its write count, the core side takes it, and the core
-side answers with a snapshot of its counters, which ``COUNTS`` and ``STATUS`` return. Every write to
-``SLICE_QP`` to ``CTX_FLAG`` increments the parameter write count (bits 7:0 of ``STATUS``, wrapping
-at 256). A write has reached the core copy once ``STATUS`` bit 16 is 1 and bits 15:8 equal the write
-count read back after it, and software polls for that before sending the slice-start commit.
-``STATUS`` bit 16 is 1 once a handshake round has completed since the last register reset, within 24
-``reg_clk`` cycles after the later of the two domains' release edge 2. A core reset does not clear
-``STATUS``, because the core's readiness after a core reset is shown by ``cm_ready``, and a write
-that bits 15:8 have shown is in the copy reloaded after a core reset. The copy is used only when a
-slice-start commit is accepted, so a write that arrives while a slice is committing changes nothing
-until the next slice starts. Two registers written in either order give the same copy once both have
-arrived.
+side answers with a snapshot of its counters, which ``COUNTS`` and ``STATUS`` return. Rounds go on
+while the core is in reset, but the core takes nothing from them, so bit 16 can rise and bits 15:8
+can reach the write count before the core leaves reset. Every write to ``SLICE_QP`` to ``CTX_FLAG``
+increments the parameter write count (bits 7:0 of ``STATUS``, wrapping at 256). A write has reached
+the core copy once ``STATUS`` bit 16 is 1 and bits 15:8 equal the write count read back after it,
+and software polls for that before sending the slice-start commit. ``STATUS`` bit 16 is 1 once a
+handshake round has completed since the last register reset, within 24 ``reg_clk`` cycles after the
+later of the two domains' release edge 2. A core reset does not clear ``STATUS``, because the core's
+readiness after a core reset is shown by ``cm_ready``, and a write that bits 15:8 have shown is in
+the copy reloaded after a core reset. The copy is used only when a slice-start commit is accepted,
+so a write that arrives while a slice is committing changes nothing until the next slice starts. Two
+registers written in either order give the same copy once both have arrived.
 
 Counters
 ~~~~~~~~
