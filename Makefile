@@ -156,6 +156,7 @@ ci-own: ci-tile
 	$(MAKE) --no-print-directory check-connections-cases
 	$(MAKE) --no-print-directory check-port-agreement-cases
 	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-bench-starts
 	$(MAKE) --no-print-directory check-tile-boundary
 	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_ODB=$(TILE_RESULTS)/3_3_place_gp.odb
 
@@ -206,8 +207,9 @@ check-reset-x:
 # The bench's core-reset run, which begins with the power-up test, from starts that the bench alone
 # cannot give: every register of the design at one, and at random (two seeds). Verilator builds the
 # bench as the sign-off bench does, with behavioural models of the kit cells that the RTL instantiates
-# (tests/bench_starts/cell_models.sv). Each run's last line before the simulator's own report
-# (lines that begin with '- ') must be BENCH PASS.
+# (tests/bench_starts/cell_models.sv), compiled without optimization: the bench's one large source
+# file takes over ten minutes to compile at -O1 and under two at -O0. Each run's last line before
+# the simulator's own report (lines that begin with '- ') must be BENCH PASS.
 BENCH_STARTS_WORK := build/bench_starts
 check-bench-starts:
 	@rm -rf $(BENCH_STARTS_WORK) && mkdir -p $(BENCH_STARTS_WORK)
@@ -218,7 +220,7 @@ check-bench-starts:
 	  --Mdir $(BENCH_STARTS_WORK)/obj --prefix Vbench --top-module katabatic_tb -o bench \
 	  tests/bench_starts/cell_models.sv $$rtl $$bench > $(BENCH_STARTS_WORK)/build.log 2>&1 \
 	  || { tail -n 40 $(BENCH_STARTS_WORK)/build.log; exit 1; }
-	$(MAKE) -s -C $(BENCH_STARTS_WORK)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	$(MAKE) -s -C $(BENCH_STARTS_WORK)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 OBJCACHE= \
 	  > $(BENCH_STARTS_WORK)/compile.log 2>&1 || { tail -n 40 $(BENCH_STARTS_WORK)/compile.log; exit 1; }
 	@status=0; \
 	for start in ones random1 random2; do \

@@ -158,10 +158,14 @@ specification.
      - medium
      - The reset clears the copy, and a handshake round launched after the release reloads it
        from the register file before ``cm_ready`` rises. The reset does not move the handshake's
-       acknowledge, so the counter snapshot stands still while the register side takes it.
-     - bench run core_reset (writes during a 400-cycle reset, power-up programmed before the
-       core's release, register resets overlapping the release, pulses of 4 to 13 cycles in every
-       phase of the round), with the snapshot and capture assertions in ``rtl/reg_sync.sv``
+       acknowledge, so the counter snapshot stands still while the register side takes it. While
+       the core is in reset with its side of the handshake idle, the snapshot takes the cleared
+       counters, so ``COUNTS`` never returns a snapshot that has not been loaded.
+     - bench run core_reset (power-up with the core held in reset and ``COUNTS`` read through its
+       release, writes during a 400-cycle reset, power-up programmed before the core's release,
+       register resets overlapping the release, pulses of 4 to 13 cycles in every phase of the
+       round), with the snapshot and capture assertions in ``rtl/reg_sync.sv``; that run from an
+       all-ones and two random starts (``make check-bench-starts``)
    * - R14
      - Predictors rounded to quarter-pel by the sender and again in the tile could give a
        different MVD from VVC's. A predictor of 9/16 pel under integer AMVR rounds to 1 pel once,

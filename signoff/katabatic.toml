@@ -81,7 +81,8 @@ to = ["u_tile[*].scan_in"]
 reason = "scan_en is low in functional mode, so no scan flop captures its SI and the scan inputs are not observed"
 
 # Deliberate faults that the bench must catch: the commit link's hold-off and slice rules (R15),
-# and the core copy's timing against the write count
+# the core copy's timing against the write count, and the counter snapshot's power-up contents
+# (caught from a start with every register at one, which only make check-bench-starts gives)
 [[fault]]
 patch = "tests/cases/bench/ready_one_late.patch"
 fails = "bench"
@@ -97,3 +98,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/bench/copy_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bench/snapshot_unloaded.patch"
+command = "make check-bench-starts"
+says = "with the core held in reset since power-up"
