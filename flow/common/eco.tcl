@@ -457,7 +457,11 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   # - with other loads on the net, a buffer beside the path's pin, sized by half the net's
   #   extracted load, takes them, so that the path's wire ends there;
   # - with none, and less than half of its routed length on M6 and M7, the net is routed again
-  #   on guides on M6 and M7 alone (below, after the global route).
+  #   on guides on M6 and M7 alone (below, after the global route);
+  # - with none, and a routed length over twice the distance between its two pins (x plus y) and
+  #   20 um more, the net is routed again on the same guides: on top run 32, rt_ready[0]'s port
+  #   buffer reached its wire buffer 64 um away over 223 um (69 ps of wire), looping west across
+  #   the west column's entry on M6 and back.
   # A buffer halfway along a single wire was tried first (top run 23, first form of round 7): on
   # pt_valid[5] and rt_ready[0] its own 31 to 35 ps outweighed the wire that it saved, and flat
   # timing fell from -5.7 to -12.8 ps. The edits are read here, before any edit, and made after
@@ -534,8 +538,11 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
         }
       }
       lassign [wire_length $net {M6 M7}] length upper
+      lassign [pin_point [sta::sta_to_db_pin $driver]] x0 y0
+      lassign [pin_point $load_iterm] x1 y1
+      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
       lappend wire_edits [list $name $setup [get_full_name $driver] [get_full_name $load] $delay \
-        [net_load [$net getName]] $others [$net getName] $length $upper]
+        [net_load [$net getName]] $others [$net getName] $length $upper $span]
     }
   }
 
@@ -584,9 +591,10 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
   # round rather than buffered below on this round's reading.
   set wire_nets {}
   foreach edit $wire_edits {
-    lassign $edit name setup driver load delay net_load others net_name length upper
+    lassign $edit name setup driver load delay net_load others net_name length upper span
     dict set wire_nets $net_name 1
     set dbu [$block getDbUnitsPerMicron]
+    set detour [expr {$length > 2 * $span + 20 * $dbu}]
     set head [format "eco: %s (setup %.1f ps): %s to %s, %.1f ps of wire on %.1f fF, %.1f um routed, %.1f on M6 and M7;" \
       $name $setup $driver $load $delay $net_load [expr {$length / double($dbu)}] [expr {$upper / double($dbu)}]]
     if {[llength $others]} {
@@ -601,6 +609,10 @@ if {[env_var_exists_and_non_empty ECO_EDITS]} {
       incr wire_buffers
     } elseif {2 * $upper < $length} {
       puts "$head routed again on M6 and M7"
+      lappend ::eco_reroute $net_name
+      lappend ::eco_promoted [list $net_name $driver $load]
+    } elseif {$detour} {
+      puts [format "%s %.1f um between its pins, routed again on M6 and M7" $head [expr {$span / double($dbu)}]]
       lappend ::eco_reroute $net_name
       lappend ::eco_promoted [list $net_name $driver $load]
     } else {
