@@ -9,8 +9,8 @@ clocks, resets and test pins enter on the west edge. The ports and their protoco
 in the interface document, and the floorplan, clocking and budgets in the plan.
 
 The outline below is the one fixed at freeze. The power, drop and sign-off figures are those of
-top run 25, the release run of 1.0, routed at that outline, and of tile run 8, which it rebuilt
-bit for bit; the idle figure is the hand-off's estimate on top run 25.
+top run 32, routed at that outline on tile run 8, whose hand-off views are the ones listed in the
+manifest; the idle figure is the hand-off's estimate on top run 32.
 
 Outline
 -------
@@ -91,16 +91,16 @@ splits each figure between the hub and the tiles.
      - Power per rail
      - Current per rail
      - Leakage
-   * - peak (sign-off workload, top run 25)
-     - 92.6 mW (85.0 mW in the eight tiles)
-     - 132.2 mA
+   * - peak (sign-off workload, top run 32)
+     - 94.1 mW (85.0 mW in the eight tiles)
+     - 134.4 mA
      - 0.33 mW (0.032 mW in the top's own cells)
-   * - idle (vectorless estimate, clock gates closed, top run 25)
-     - 5.8 mW
-     - 8.3 mA
+   * - idle (vectorless estimate, clock gates closed, top run 32)
+     - 5.9 mW
+     - 8.5 mA
      - 0.50 mW
 
-The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 25)
+The worst static drop that sign-off measured at peak power is 1.33% (9.3 mV, VDD, top run 32)
 against the top's share of 2.0%, and the tile adds at most 0.329% (2.3 mV, tile run 8) on its own.
 
 Clocks and resets
@@ -277,14 +277,14 @@ each with its size, SHA-256, the commit and the run that made it in ``scripts/ha
 and the run must be named (``HANDOFF_RUN="top run 6"``, for example). The tile gets the same set
 as the top, without the bump map.
 
-The committed manifest lists the views of tile run 8 and top run 25 (41 files), the release run
-of 1.0. They were written in the release clone from run 25's final databases and its recorded
-sign-off (``make handoff HANDOFF_FLOW= HANDOFF_RUN="top run 25"``, ``HANDOFF_THREADS=4``), and
-read back by the same ``make handoff``: every read-back of the two levels passes, and OpenSTA on
-the written netlist, SPEF and SDC gives sign-off's worst setup and hold slack to 0.01 ps in both
-modes at SS, TT and FF (top: setup +0.27 ps at SS, hold +6.67 ps at FF in func and +4.42 ps in
-shift, as sign-off). The manifest names the commit as ``5a3354faec2f+modified``: the clone's only
-change was ``runs/signoff.csv``, which its recorded sign-off had written.
+The committed manifest lists the views of tile run 8 and top run 32 (41 files). They were written
+in the run's clone from its final databases and its recorded sign-off (``make handoff HANDOFF_FLOW=
+HANDOFF_RUN="top run 32" HANDOFF_THREADS=8``, 20 minutes), and read back by the same ``make
+handoff``: every read-back of the two levels passes, and OpenSTA on the written netlist, SPEF and
+SDC gives sign-off's worst setup and hold slack to 0.01 ps in both modes at SS, TT and FF (top:
+setup +7.83 ps at SS, hold +7.82 ps at FF in func and +6.42 ps in shift, as sign-off). The manifest
+names the commit as ``4325b898804f+modified``: the clone's only change was ``runs/signoff.csv``,
+which its recorded sign-off had written.
 
 .. list-table::
    :header-rows: 1
@@ -345,13 +345,11 @@ Known limitations
 
 - Neither level is signed off. The tile passes every sign-off check but the sdc check's driving
   cell rule, which the tile's stated input transitions replace (``signoff/pending``). The views
-  and figures of this document are those of release 1.0 (top run 25), on the RTL before the core
-  reset's handshake was mended (R13); its flat timing failed setup by 17.6 ps at SS on
-  ``rt_ready[6]`` and hold by up to 8.2 ps at FF, and the views read tile inputs up to 22.8 ps
-  shorter at SS than the tile's cells do (``make port-agreement``). The layout of the mended RTL,
-  top run 31 (``runs/top_31_reset.rst``), is not released and has no hand-off views; its
-  sign-off, flat timing and port agreement figures are in the README. An integrator who times
-  the block through the views needs the port agreement's margin at the tile inputs.
+  and figures of this document are those of top run 32, on the RTL with the core reset's
+  handshake (R13) and the counter snapshot at power-up mended; it is not a release. Its flat
+  timing passes (setup +2.9 ps at SS, hold +7.5 ps at FF), and the views read the ports up to
+  16.4 ps apart from the flat reading at FF (10.9 ps at SS; ``make port-agreement``, bound
+  10 ps). An integrator who times the block through the views needs that margin at the ports.
   Every open item stands in ``signoff/pending`` or the README with its figure.
 - The tile's timing views come from OpenSTA's ``write_timing_model``, which sets the SDC's
   derates and port loads aside while it writes. Their delay arcs therefore hold no derate, and the

@@ -366,6 +366,18 @@ unless the stage says otherwise. A dash means the stage did not produce the figu
      - 0
      - 5,883.3 die
      - ``top_29_reset.rst``
+   * - top 32
+     - katabatic, tile 8; RTL of ``983795b`` (the counter snapshot at power-up); ECO round 1 at
+       ``75fc75b``, rounds 2 to 5 with the detour rule (``19fa279``)
+     - sign-off (SIGNOFF OPEN, open: levels); flat timing passes (+2.9 setup at SS); port
+       agreement fails by up to 16.4 ps
+     - +7.8 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 after 12 iterations
+     - 0 router markers; DRC and LVS pass
+     - 92,377 bounding box
+     - ``top_32_snapshot.rst``
    * - top 31
      - katabatic, tile 8; RTL of ``27005da``; nested port order (``f351896``), M6 0% and M7 5% at
        global route (``4ab20a5``), ECO rounds 1 to 5, round 6 with the clock-sink rule
